@@ -1,0 +1,20 @@
+module mme_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  // synchronous flops only: the kit has no scan flop with an asynchronous reset,
+  // so assertion also waits two clock edges
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
+  end
+
+  assign rst_n_out = test_mode ? rst_n_in : stage2;
+
+endmodule
