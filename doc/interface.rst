@@ -107,8 +107,10 @@ bits      field                 meaning
 86:79     ``col_delta_l1``      the same for its list 1 motion
 ========  ====================  ==============================================
 
-Bits 70:1 are the packed ``motion_t`` of the RTL package. A spatial record's
-reference indices are below the active count of their list. The source
+Bits 70:1 are the packed ``motion_t`` of the RTL package. A record with
+``avail`` set uses at least one list, and list 1 only in a B slice. A spatial
+record's reference indices are below the active count of their list. Fields
+that a rule here says are ignored may hold any value. The source
 clears ``avail`` of a neighbor that is outside the picture, not yet coded,
 intra coded or in another slice or tile.
 
