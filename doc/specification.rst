@@ -347,3 +347,330 @@ Each partition's BIST engine runs March C- (10 operations a word, about
 2,600 cycles) over its eight banks at once, through a collar in each SRAM
 wrapper, and reports one fail bit a bank. The top's sequencer starts all
 eight engines and assembles the 64 fail bits for the registers.
+
+Model checking of the window protocol
+-------------------------------------
+
+The reference window protocol between the top and the partitions is checked
+with two Murphi models in ``model/murphi``, using rumur 2025.02.02 (Debian's
+package ``rumur``). ``window_protocol.m`` takes each handshake and each pulse
+as one atomic step, so it covers every order of events. ``window_pipeline.m``
+advances the same system one edge of ``clk`` at a time, with the registers
+that lie between a decision of the top and the write or the pulse it depends
+on. ``sh model/murphi/run.sh`` builds every configuration listed below with
+rumur and ``cc -O2 -mcx16``, runs it, and fails unless the rules of this
+specification pass and every flawed rule stops on the error it is expected to
+cause. It uses at most two threads and takes about three minutes.
+
+Both models check these properties:
+
+==========  ==================================================================
+property    check
+==========  ==================================================================
+ownership   No fill write lands in a column pair of a job's window between the
+            job's start and its last cache read.
+data        At every cache read, each column pair of the job's window holds the
+            pixels of the job's own update where that update wrote it, and the
+            pixels of an earlier update elsewhere. Pixels of a later update, or
+            none, are an error.
+order       Results leave the result port in job order.
+deadlock    Every run can finish.
+messages    A pulse or beat that its receiver does not expect in its present
+            state is an error (see below).
+coverage    Every run of an intended configuration reaches the collisions
+            listed below.
+==========  ==================================================================
+
+The top expects ``fill_start`` of a partition only with a pending update and
+no window held, and ``fill_free`` only with a window held. A partition
+expects no beat of a new update while a written update still waits for its
+job. The pipeline model also rejects a ``fill_start`` and a ``fill_free`` of
+one partition that reach the top in the same cycle. Apart from idle clock
+edges, every step of either model moves a job, a beat, a pulse or a result
+forward, and a finished run starts again from reset. A run that cannot
+finish therefore ends in a state that no step changes, which the checker
+reports as a deadlock.
+
+The collisions that each intended run must reach are a first beat waiting for
+a pending update, a beat waiting for the running window, a beat written
+beside a job that still reads, an update written before its packet arrives,
+a packet waiting for a full partition and a finished result waiting for an
+earlier job. The pipeline model also requires a first beat waiting while
+``fill_start`` is on its way to the top, and a beat waiting while
+``fill_free`` is on its way.
+
+Modeled system
+~~~~~~~~~~~~~~
+
+========================  ====================  ==============================
+item                      cluster               models
+========================  ====================  ==============================
+partitions                8                     2
+column pairs in the ring  8                     3, and 4 in one run of each
+window                    7 column pairs        all column pairs but one
+reference lists           2                     1
+row pairs                 32                    not modeled
+jobs in a run             unbounded             5 (protocol), 4 (pipeline)
+cache reads of a job      any number            0 or 1
+packets in a partition    running job and one   running job and one
+order FIFO                32 entries            unbounded
+fill input stage          1, skid-buffered      1
+result output register    1                     1
+========================  ====================  ==============================
+
+The source is nondeterministic. For each job it chooses the partition, the
+number of cache reads and an update that the interface allows: a whole
+window at any position, a strip when the partition's previous job is the
+region to the left, or a single beat when the previous job had the same
+window. The first job of a partition is a whole window. A whole window is
+one beat for each column pair of the window, in column order from its first
+column pair. A strip is one beat in the column pair outside the previous
+window, and a single-beat update is one beat in the first column pair of the
+window. Job packets, fill beats and results interleave freely, and the
+result port can stall at any point. A column pair carries the number of the
+update that last wrote it, which the data check compares. The partitions and
+the ring positions are symmetric, so the first job goes to partition 0 and
+each partition's columns are counted from its latest window.
+
+In the pipeline model a beat leaves the input stage, passes the spine
+register, the partition input register and the write register, and is
+written three edges after the edge at which it leaves the input stage, five
+cycles after it entered the input register if it did not wait.
+``fill_start`` and ``fill_free`` are registered at the partition pins and
+once more at the top, which acts on a pulse at the second edge after the
+partition raised it. The
+decision for the beat in the input stage reads the pending count and the held
+window of the same cycle. The input stage is the only place a beat can
+stall, and there is no bypass, so a first beat that is blocked in the cycle
+in which ``fill_start`` arrives leaves one cycle later. The input stage
+takes a new beat in the cycle its beat leaves. A partition starts a job at
+the earliest at the edge after the last beat of the update is written, and
+reads at the earliest at the edge after the start. A read in the cycle of a
+write of the same partition sees the write. Reads and the ``fill_free`` of a
+job without reads come after any number of cycles. A job with reads raises
+``fill_free`` in the cycle of its last read, which is the earliest time the
+rule allows. One run has two spine registers and three registers on the path
+of the pulses.
+
+Rules fixed by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models pass only with the following rules, which the RTL must keep:
+
+1. The n-th update on the fill port belongs to the n-th job on the job port,
+   counted over all partitions.
+2. Every job consumes exactly one update, also a job on its partition's
+   previous window, which gets a single beat.
+3. The top raises a partition's pending count when an update's first beat
+   leaves the input stage, and lowers it when the partition's ``fill_start``
+   reaches the top. A first beat leaves only while the count is 0.
+4. The top keeps, for each partition, the windows of the jobs dispatched to it
+   and not yet started. When ``fill_start`` arrives, the oldest of them
+   becomes the held window, and ``fill_free`` releases it. A beat in a column
+   pair of the held window waits in the input stage, and a beat in the
+   column pair outside it goes on.
+5. ``fill_free`` is exactly one pulse for each job, after its
+   ``fill_start``, once the job has no cache read left, and also for a job
+   that reads nothing. It comes one or more cycles after ``fill_start``,
+   before the job's result leaves the partition, and it never waits for the
+   result port.
+6. ``fill_start`` and ``fill_free`` pass through the same number of registers
+   on their way to the top, so the top sees them in the order the partition
+   raised them and never in the same cycle.
+7. A partition starts a job when it holds the job's packet, the update's
+   ``fill_last`` beat has been written and the previous job's costs are in.
+   The models take the stricter form in which the previous result has also
+   left the partition. The RTL lets one finished result wait in the result
+   sender while the next job runs, which the models do not cover.
+8. The input stage decides on the registered pending count and held window,
+   with no bypass from pulses that arrive in the same cycle.
+9. Fill beats past the input stage never stall and stay in order.
+10. The collector takes results one at a time in the order of the order FIFO,
+    and a finished result of a later job waits in its partition.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models leave out the row pairs and the second list, the pixel values,
+the ``job_ready`` timing of the job port (the dispatcher sees a free slot at
+once, and a packet is one transfer), the lengths of packets and results, the
+depth of the order FIFO, the memory test, the resets, ``halt`` and the
+registers. The beats of a whole window go in one order only. A job reads at
+most once, which is enough because any fill write into its window between
+its start and its last read is already an error. A ``fill_free`` raised
+before the last read is not checked. The pipeline model is run with four
+jobs, since each further job multiplies its states by about 20, so the
+deadlock of case 2 below, which needs five jobs, is shown by the protocol
+model only. Its cause is the order of updates, not their timing.
+
+Counterexamples and fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Case 1 (``FLAW`` 1). If ``fill_free`` is raised only at a job's last cache
+read, a job that reads nothing never releases its window. The protocol model
+finds a trace with three jobs on partition 0, each with a whole window,
+the first without any cache read (a B slice whose candidates are all
+skipped, the last of its row). The first job starts, returns its result and
+leaves its window held at the top. The first beat of the second job's update
+lies in that window and waits in the input stage, so ``fill_ready`` stays low
+and no partition receives another beat. Partition 0 holds the second and
+third packets, neither of which can start, so a further packet for it would
+stop the job port too. The pipeline model finds the same deadlock cycle
+by cycle. With rule 5 both models pass.
+
+Case 2 (``FLAW`` 2). If updates keep job order only within each partition,
+the protocol model finds a deadlock with five jobs: A, B and C to partition
+0, then D and E to partition 1, with the updates in the order D, E, A. D's
+update is written, so partition 1 has a pending update. E's first beat waits
+in the shared input stage until D starts, and A's update cannot pass it.
+Partition 0 holds the packets of A and B, neither of which can start, so C
+waits in the dispatcher and blocks the job port, and D's packet never
+reaches partition 1. With rule 1 the protocol model passes with five jobs.
+
+The other flaws are there to show that each check fails on a wrong rule:
+
+====  ==================================  ===================================
+flaw  wrong rule                          first error and trace
+====  ==================================  ===================================
+3     the top holds no window             ownership: a beat of the next
+                                          update is written into the window
+                                          of a job before its read
+4     updates in any order                data: a strip for job 1 arrives
+                                          first, job 0 starts on it and reads
+                                          column pairs never written
+5     results collected as they finish    order: job 1 on partition 1 leaves
+                                          before job 0
+6     two pending updates (protocol)      message: a beat of job 1's update
+                                          reaches a partition whose update
+                                          for job 0 waits for its packet
+7     pending count raised at the SRAM    message: job 1's first beat leaves
+      write (pipeline)                    the input stage before job 0's
+                                          first beat is written
+8     ``fill_free`` once the result has   message: job 1 starts while its
+      left the result port                predecessor's result waits in the
+                                          collector, and ``fill_start`` finds
+                                          the window still held
+9     no update for a job on the          message: ``fill_start`` arrives
+      previous window                     without a pending update
+10    ``fill_free`` in the cycle of       message: the top takes
+      ``fill_start`` for a job without    ``fill_free`` with no window held
+      reads                               (protocol), or both pulses in one
+                                          cycle (pipeline)
+====  ==================================  ===================================
+
+Results
+~~~~~~~
+
+Intended rules (``FLAW`` 0), on two threads:
+
+========  ============  ====  ======  ======  =========  ======
+model     column pairs  jobs  spine   status  states     time
+                              stages  stages
+========  ============  ====  ======  ======  =========  ======
+protocol  3             5                     2,944,977  22 s
+protocol  4             4                     404,623    3 s
+pipeline  3             4     1       2       2,053,128  59 s
+pipeline  4             3     1       2       195,306    4 s
+pipeline  3             3     2       3       207,433    5 s
+========  ============  ====  ======  ======  =========  ======
+
+Flawed rules, on one thread, so that each trace is a shortest one:
+
+====  ========  ====  ==========  ======================================
+flaw  model     jobs  states      first error
+====  ========  ====  ==========  ======================================
+1     protocol  3     12,431      deadlock
+2     protocol  5     3,349,882   deadlock (28 s)
+3     protocol  2     504         no write into the running window
+4     protocol  2     627         job reads only its own update
+5     protocol  2     777         results leave in job order
+6     protocol  2     307         beat of a second update at a partition
+8     protocol  2     631         fill_start while a window is held
+9     protocol  2     615         fill_start without a pending update
+10    protocol  2     273         fill_free without a held window
+1     pipeline  3     59,889      deadlock
+3     pipeline  2     4,366       no write into the running window
+4     pipeline  2     3,810       job reads only its own update
+5     pipeline  2     3,552       results leave in job order
+7     pipeline  2     2,661       beat of a second update at a partition
+8     pipeline  2     3,352       fill_start while a window is held
+9     pipeline  2     3,416       fill_start without a pending update
+10    pipeline  2     2,517       fill_start and fill_free of a partition
+                                  in one cycle
+====  ========  ====  ==========  ======================================
+
+A state takes 126 bits in the protocol model and 184 bits in the pipeline
+model. The flawed runs take 2 s or less, except where a time is given.
+Compiling a configuration takes about 8 s, and ``run.sh`` compiles two at a
+time.
+
+Testbench cases
+~~~~~~~~~~~~~~~
+
+Each counterexample becomes a case of the top-level testbench. The
+testbench sees only the top's ports, so what happens at a partition's pins
+or in its cache is checked by assertions in the partition and fill spine
+RTL, which every run evaluates. The ``corner`` run holds case 1 (the
+``noread`` case), the testbench monitor checks the update order of case 2 in
+every run, and the ``updates`` run mixes strips, single beats and whole
+windows sent ahead of their packets.
+
+========================  ================================  ==================================
+case                      stimulus                          check
+========================  ================================  ==================================
+``free_without_reads``    Case 1. On partition 0 a B-slice  The partition raises
+                          job whose candidates are all      ``fill_free`` one or more cycles
+                          skipped, the last of its row,     after ``fill_start``, the second
+                          with a whole-window update, then  update is taken and every result
+                          a job of the next row with a      arrives. The case is repeated
+                          whole-window update whose first   with a single-beat update and
+                          beat lies in the first window.    with a strip as the second
+                          Jobs for other partitions         update.
+                          follow.
+``update_order``          Case 2. Jobs A, B, C to           Every result arrives in job
+                          partition 0 and D, E to           order. A bench monitor checks in
+                          partition 1, with updates in job  every case that the n-th
+                          order and ``res_ready`` low for   update's ``fill_part`` is the
+                          a while.                          n-th job's ``part``.
+``running_window``        Flaw 3. A job with many cache     No cache write hits a column pair
+                          reads on partition 0 while its    of the running window before
+                          next job's whole-window update    ``fill_free``. The beat in the
+                          arrives.                          outside column pair passes at
+                                                            once, and ``fill_ready`` is low
+                                                            while a beat waits.
+``update_before_packet``  Flaw 4. Strips, single beats and  Results are bit-exact against
+                          whole windows mixed, each update  the reference model.
+                          sent well before its packet.
+``result_order``          Flaw 5. Job 0 on partition 0      Job 1's result leaves after job
+                          with many candidates, job 1 on    0's.
+                          partition 1 with none.
+``second_pending``        Flaws 6 and 7. Two single-beat    The second first beat waits, with
+                          updates for partition 0 back to   ``fill_ready`` low, until
+                          back, with the first job's        ``fill_start`` of the first job
+                          packet held back.                 reaches the top, and it is not
+                                                            written before the first job
+                                                            starts.
+``free_result_held``      Flaw 8. ``res_ready`` low while   ``fill_free`` still pulses, the
+                          partition 0 finishes a job whose  update is taken and the next job
+                          next job on partition 0 has a     starts before ``res_ready``
+                          whole-window update.              rises.
+``same_window``           Flaw 9. Two jobs on one window,   The second job does not start
+                          the second with its single-beat   before its beat is written.
+                          update sent late.
+``pulse_order``           Flaw 10. All cases.               At the pins of each partition
+                                                            there is one ``fill_free`` for
+                                                            each ``fill_start``, one or more
+                                                            cycles after it and before the
+                                                            next ``fill_start``.
+========================  ================================  ==================================
+
+Running the models
+~~~~~~~~~~~~~~~~~~
+
+``sh model/murphi/run.sh`` needs rumur and a C compiler and installs
+nothing. It prints one line for each configuration and closes with the
+count of configurations that behaved as expected. ``MURPHI_THREADS`` sets the
+threads of the intended runs (2 by default), and ``MURPHI_LOGS`` names a
+directory that receives the output of every verifier, so it holds the trace
+of each counterexample. The constants ``FLAW`` and ``JOBS`` at the top of
+each model select a configuration by hand.

@@ -1,7 +1,10 @@
--- flaws: 0 none, 1 fill_free only at a last cache read, 2 updates in job
--- order only within a partition, 3 no window hold at the top, 4 updates in
--- any order, 5 results collected as they finish, 6 two pending updates
 const
+  -- flaws: 0 none, 1 fill_free only at a last cache read, 2 updates in job
+  -- order only within a partition, 3 no window hold at the top, 4 updates in
+  -- any order, 5 results collected as they finish, 6 two pending updates,
+  -- 8 fill_free once the result has left the result port, 9 no update for a
+  -- job on its partition's previous window, 10 fill_free with fill_start for a
+  -- job without cache reads, taken first at the top
   FLAW: 0;
   PARTS: 2;
   COLUMNS: 3;
@@ -40,7 +43,7 @@ var
   -- source
   scripted: count_t;
   job: array [job_t] of job_r;
-  last_x: array [part_t] of column_t;
+  used: array [part_t] of boolean;
   begun: array [job_t] of boolean;
 
   -- top
@@ -58,6 +61,11 @@ var
 function in_window(x: column_t; c: column_t): boolean;
 begin
   return (c + COLUMNS - x) % COLUMNS != COLUMNS - 1;
+end;
+
+function has_update(k: job_t): boolean;
+begin
+  return FLAW != 9 | job[k].kind != SINGLE;
 end;
 
 function beats(k: job_t): count_t;
@@ -88,7 +96,7 @@ begin
   case STRIP:
     return c = (job[k].x + COLUMNS - 2) % COLUMNS;
   else
-    return c = job[k].x;
+    return has_update(k) & c = job[k].x;
   end;
 end;
 
@@ -122,6 +130,20 @@ begin
   return true;
 end;
 
+-- the source scripts a job as soon as a port needs it. Its choice does not
+-- depend on the cluster, so it is made before anything else moves
+function script_due(): boolean;
+begin
+  return scripted < JOBS
+         & (scripted = dispatched | scripted = begun_count()
+            | FLAW = 2 | FLAW = 4);
+end;
+
+function update_sent(k: job_t): boolean;
+begin
+  return begun[k] & (isundefined(stage_job) | stage_job != k);
+end;
+
 procedure check_data(p: part_t; k: job_t);
 begin
   for c: column_t do
@@ -134,6 +156,60 @@ begin
   end;
 end;
 
+-- once a job has read its window, its pixels are like any older ones to the
+-- later jobs, and only its partition is still needed
+procedure forget(p: part_t; k: job_t);
+begin
+  for c: column_t do
+    if !isundefined(partition[p].tag[c]) & partition[p].tag[c] = k then
+      partition[p].tag[c] := -1;
+    end;
+  end;
+  if update_sent(k) then
+    undefine job[k].x;
+    undefine job[k].kind;
+  end;
+end;
+
+procedure release(k: job_t);
+begin
+  if update_sent(k) then
+    undefine job[k];
+  end;
+end;
+
+-- columns of a partition are kept relative to the source's last job there,
+-- since the ring is alike under rotation
+procedure rotate(p: part_t; x: column_t);
+var tag: array [column_t] of tag_t;
+begin
+  for k: job_t do
+    if !isundefined(job[k].part) & !isundefined(job[k].x) then
+      if job[k].part = p then
+        job[k].x := (job[k].x + COLUMNS - x) % COLUMNS;
+      end;
+    end;
+  end;
+  if !isundefined(held[p]) then
+    held[p] := (held[p] + COLUMNS - x) % COLUMNS;
+  end;
+  undefine tag;
+  for c: column_t do
+    if !isundefined(partition[p].tag[(c + x) % COLUMNS]) then
+      tag[c] := partition[p].tag[(c + x) % COLUMNS];
+    end;
+  end;
+  partition[p].tag := tag;
+end;
+
+procedure top_takes_free(p: part_t);
+begin
+  if isundefined(held[p]) then
+    error "fill_free without a held window";
+  end;
+  undefine held[p];
+end;
+
 procedure clear_all();
 begin
   scripted := 0;
@@ -142,12 +218,12 @@ begin
   delivered := 0;
   undefine job;
   undefine begun;
-  undefine last_x;
   undefine stage_job;
   undefine stage_beat;
   undefine held;
   undefine result;
   for p: part_t do
+    used[p] := false;
     pending[p] := 0;
     undefine partition[p];
     partition[p].update := NONE;
@@ -160,31 +236,32 @@ begin
 end;
 
 -- source: next job of the script
--- each partition's first job is a whole window at column 0, and the first job
--- goes to partition 0; the ring and the partitions are symmetric
+-- x is taken from the partition's previous job, and the first job goes to
+-- partition 0, since the partitions are alike
 ruleset p: part_t; kind: kind_t; x: column_t; reads: reads_t do
   rule "source scripts a job"
-    scripted < JOBS
-    & (scripted = dispatched | scripted = begun_count() | FLAW = 2 | FLAW = 4)
+    script_due()
     & (scripted = 0 -> p = 0)
-    & (isundefined(last_x[p]) -> kind = WHOLE & x = 0)
-    & (!isundefined(last_x[p]) & kind = STRIP -> x = (last_x[p] + 1) % COLUMNS)
-    & (!isundefined(last_x[p]) & kind = SINGLE -> x = last_x[p])
+    & (!used[p] -> kind = WHOLE & x = 0)
+    & (used[p] & kind = STRIP -> x = 1)
+    & (used[p] & kind = SINGLE -> x = 0)
   ==>
   begin
     job[scripted].part := p;
     job[scripted].x := x;
     job[scripted].kind := kind;
     job[scripted].reads := reads;
-    begun[scripted] := false;
-    last_x[p] := x;
+    begun[scripted] := !has_update(scripted);
+    rotate(p, x);
+    used[p] := true;
     scripted := scripted + 1;
   end;
 end;
 
 -- dispatcher
 rule "dispatcher sends a packet"
-  dispatched < scripted
+  !script_due()
+  & dispatched < scripted
   & isundefined(partition[job[dispatched].part].queued)
 ==>
 var p: part_t;
@@ -202,7 +279,7 @@ end;
 -- fill port
 ruleset k: job_t do
   rule "source begins an update"
-    isundefined(stage_job) & may_begin(k)
+    !script_due() & isundefined(stage_job) & may_begin(k)
   ==>
   begin
     begun[k] := true;
@@ -212,7 +289,8 @@ ruleset k: job_t do
 end;
 
 rule "beat leaves the input stage"
-  !isundefined(stage_job)
+  !script_due()
+  & !isundefined(stage_job)
   & (stage_beat > 0 | pending[job[stage_job].part] < (FLAW = 6 ? 2 : 1))
   & (FLAW = 3
      | isundefined(held[job[stage_job].part])
@@ -249,21 +327,17 @@ end;
 -- partitions
 ruleset p: part_t do
   rule "partition starts a job"
-    !isundefined(partition[p].head)
+    !script_due()
+    & !isundefined(partition[p].head)
     & partition[p].phase = WAITING
-    & partition[p].update = WRITTEN
+    & (partition[p].update = WRITTEN
+       | !has_update(partition[p].head) & partition[p].update = NONE)
   ==>
   var k: job_t;
   begin
     k := partition[p].head;
-    partition[p].update := NONE;
-    if job[k].reads > 0 then
-      partition[p].phase := READING;
-      partition[p].reads_left := job[k].reads;
-    elsif FLAW = 1 then
-      partition[p].phase := DONE;
-    else
-      partition[p].phase := FREEING;
+    if FLAW = 10 & job[k].reads = 0 then
+      top_takes_free(p);
     end;
 
     -- top takes fill_start
@@ -275,36 +349,51 @@ ruleset p: part_t do
       error "fill_start while a window is held";
     end;
     held[p] := job[k].x;
+
+    partition[p].update := NONE;
+    if job[k].reads > 0 then
+      partition[p].phase := READING;
+      partition[p].reads_left := job[k].reads;
+    elsif FLAW = 1 | FLAW = 8 | FLAW = 10 then
+      partition[p].phase := DONE;
+    else
+      partition[p].phase := FREEING;
+    end;
+    undefine job[k].reads;
+    if partition[p].phase != READING then
+      forget(p, k);
+    end;
   end;
 
   rule "partition reads its cache"
-    !isundefined(partition[p].head) & partition[p].phase = READING
+    !script_due()
+    & !isundefined(partition[p].head)
+    & partition[p].phase = READING
   ==>
   begin
     check_data(p, partition[p].head);
     partition[p].reads_left := partition[p].reads_left - 1;
     if partition[p].reads_left = 0 then
       undefine partition[p].reads_left;
-      partition[p].phase := FREEING;
+      partition[p].phase := FLAW = 8 ? DONE : FREEING;
+      forget(p, partition[p].head);
     end;
   end;
 
   rule "partition pulses fill_free"
-    !isundefined(partition[p].head) & partition[p].phase = FREEING
+    !script_due()
+    & !isundefined(partition[p].head)
+    & partition[p].phase = FREEING
   ==>
   begin
     partition[p].phase := DONE;
-
-    -- top takes fill_free
-    if isundefined(held[p]) then
-      error "fill_free without a held window";
-    end;
-    undefine held[p];
+    top_takes_free(p);
   end;
 
   -- collector, following the order fifo
   rule "collector takes a result"
-    isundefined(result)
+    !script_due()
+    & isundefined(result)
     & collected < dispatched
     & (FLAW = 5 | job[collected].part = p)
     & !isundefined(partition[p].head)
@@ -313,6 +402,9 @@ ruleset p: part_t do
   begin
     result := partition[p].head;
     collected := collected + 1;
+    if FLAW != 8 then
+      release(result);
+    end;
     if isundefined(partition[p].queued) then
       undefine partition[p].head;
       undefine partition[p].phase;
@@ -325,20 +417,15 @@ ruleset p: part_t do
 end;
 
 rule "result port takes a result"
-  !isundefined(result)
+  !script_due()
+  & !isundefined(result)
 ==>
 begin
   assert "results leave in job order" result = delivered;
-
-  -- pixels of a finished job's update are all alike to the later jobs
-  for p: part_t do
-    for c: column_t do
-      if !isundefined(partition[p].tag[c]) & partition[p].tag[c] = result then
-        partition[p].tag[c] := -1;
-      end;
-    end;
+  if FLAW = 8 then
+    top_takes_free(job[result].part);
+    release(result);
   end;
-  undefine job[result];
   undefine result;
   delivered := delivered + 1;
 end;
@@ -346,11 +433,40 @@ end;
 -- a finished run starts over, so that only a run that cannot finish ends in
 -- a state without an enabled rule
 rule "run finished"
-  scripted > 0 & delivered = scripted & isundefined(stage_job)
+  delivered = JOBS
 ==>
 begin
   clear_all();
 end;
 
-liveness "every run can finish"
-  scripted > 0 & delivered = scripted & isundefined(stage_job);
+-- collisions the runs must reach
+cover "first beat waits for a pending update"
+  !isundefined(stage_job) & stage_beat = 0 & pending[job[stage_job].part] > 0;
+
+cover "beat waits for the running window"
+  !isundefined(stage_job)
+  & !isundefined(held[job[stage_job].part])
+  & in_window(held[job[stage_job].part], beat_column(stage_job, stage_beat));
+
+cover "beat passes beside a reading job"
+  !isundefined(stage_job)
+  & !isundefined(partition[job[stage_job].part].head)
+  & partition[job[stage_job].part].phase = READING
+  & !isundefined(held[job[stage_job].part])
+  & !in_window(held[job[stage_job].part], beat_column(stage_job, stage_beat));
+
+cover "update written before its packet"
+  exists p: part_t do
+    partition[p].update = WRITTEN
+    & (isundefined(partition[p].head) | partition[p].phase != WAITING)
+  end;
+
+cover "packet waits for a full partition"
+  dispatched < scripted & !isundefined(partition[job[dispatched].part].queued);
+
+cover "result waits for an earlier job"
+  exists p: part_t do
+    !isundefined(partition[p].head) & partition[p].phase = DONE
+    & collected < dispatched & !isundefined(job[collected].part)
+    & job[collected].part != p
+  end;
