@@ -286,10 +286,12 @@ No port accepts a transfer while the logic behind it is in reset.
 A core reset (``rst_n`` low) clears the dispatcher, the order FIFO, the fill
 spine and its pending counts, the collector, the memory test sequencer,
 ``CTRL`` and ``STATUS``, and every partition. Jobs in flight and partial
-packets are dropped and their results never appear. ``job_ready``,
-``fill_ready`` and ``res_valid`` are low from the first edge of ``clk`` with
-``rst_n`` low until some cycles after ``rst_n`` rises, since the release
-passes a two-flop synchronizer. The caches keep their contents, but a whole
+packets are dropped and their results never appear. ``rst_n`` passes a
+two-flop synchronizer, so the logic is reset from the third rising edge of
+``clk`` with ``rst_n`` low, and ``rst_n`` must stay low for at least three
+edges. ``job_ready``, ``fill_ready`` and ``res_valid`` are low from that third
+edge until some cycles after ``rst_n`` rises. A transfer taken at one of the
+first two edges is dropped like any other in flight. The caches keep their contents, but a whole
 window is needed for each partition's next job. AHB accesses to the core
 registers during a core reset get an ERROR response, and an access that was
 waiting for the core when the reset came is answered with ERROR.

@@ -138,10 +138,9 @@ module mme_top
     .rst_n_out (core_rst_n)
   );
 
-  // Ready and valid are gated by the raw reset and by a copy of the reset
-  // synchronizer, so that no beat is taken in the cycle before the logic
-  // behind a port sees its first reset edge. The copy keeps these port paths
-  // off the reset tree. This holds for a reset that spans two clk edges.
+  // Ready and valid close as the synchronized reset reaches the logic behind
+  // the ports. A copy of the synchronizer drives them, so that these port
+  // paths stay off the reset tree.
   mme_reset_sync u_port_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
@@ -149,9 +148,9 @@ module mme_top
     .rst_n_out (port_rst_n)
   );
 
-  assign job_ready = dispatch_ready && rst_n && port_rst_n;
-  assign fill_ready = fill_accept_ready && rst_n && port_rst_n;
-  assign res_valid = collect_valid && rst_n && port_rst_n;
+  assign job_ready = dispatch_ready && port_rst_n;
+  assign fill_ready = fill_accept_ready && port_rst_n;
+  assign res_valid = collect_valid && port_rst_n;
 
   // job dispatch
   mme_dispatch u_dispatch (
