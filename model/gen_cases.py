@@ -72,6 +72,7 @@ RANDOM_ACCESS = Slice(1, ((4, 0, 2), (12, 16, 10)), 0, 0)
 LOW_DELAY = Slice(1, ((7, 6, 5), (7, 6, 5)), 1, 1)
 P_LOW_DELAY = Slice(0, ((7, 5, 3), ()), 1, 1)
 P_RANDOM_ACCESS = Slice(0, ((4, 0), ()), 1, 1)
+P_FOUR_REFS = Slice(0, ((7, 6, 5, 4), ()), 1, 1)
 
 
 # neighbour availability
@@ -676,6 +677,70 @@ def case_shared_edge(pictures):
     return stream
 
 
+def case_lists(pictures):
+    stream = Stream("lists", pictures)
+    rng = np.random.default_rng(909)
+
+    def bare_job(part, rx, ry, slice_, num_ref, cache_ref, lambda_, tmvp):
+        return make_job(rng, pictures, part, rx, ry, slice_, num_ref=num_ref, cache_ref=cache_ref,
+                        lambda_=lambda_, tmvp=tmvp, style=dict(intra=1.0, col_intra=1.0))
+
+    def zero(ref):
+        return model.Motion((1, 0), (ref, 0), ((0, 0), (0, 0)))
+
+    # the bottom-right candidate fails the 16x16 window, so CU 4 evaluates it as an 8x8
+    # block after the zero candidate's 16x16 block, and index 1 must still win on cost
+    def late_temporal(part, rx, ry):
+        job = bare_job(part, rx, ry, P_FOUR_REFS, (1, 1), (0, 0), 10, 1)
+        far = (-200, int(rng.integers(-8, 9)))
+        job.col[model.COL_BR] = model.Record(1, (1, 0), (0, 0), (far, (0, 0)), (P_FOUR_REFS.delta(0, 0), 0))
+        job.source[8:16, 8:16] = prediction_source(pictures, P_FOUR_REFS, zero(0), 16 * rx + 8, 16 * ry + 8, 8)
+        outcome = stream.add(job, P_FOUR_REFS)
+        temporal = outcome.lists[4][0].motion
+        order = [(e.cu, e.motion) for e in outcome.evaluations]
+        assert outcome.lists[4][0].kind == "col" and order == [(0, zero(0)), (4, temporal)]
+        assert outcome.best[4].index == 1 and outcome.costs[4][0] > outcome.costs[4][1]
+
+    # four references, one of them cached and no temporal candidate: every CU wins with a
+    # zero candidate past the first
+    def zero_only(part, rx, ry, cached_ref):
+        job = bare_job(part, rx, ry, P_FOUR_REFS, (4, 1), (cached_ref, 0), int(rng.integers(20, 400)), 0)
+        job.spatial[0] = model.Record.of(model.Motion((1, 0), (0, 0), ((-12, 4), (0, 0))))
+        job.spatial[6] = model.Record.of(model.Motion((1, 0), (2, 0), ((8, -4), (0, 0))))
+        outcome = stream.add(job, P_FOUR_REFS)
+        for cu in range(model.CUS):
+            index = cached_ref if cu == 4 else cached_ref + 1
+            assert outcome.best[cu].index == index and outcome.best[cu].motion == zero(cached_ref)
+
+    # the first combined pair to pass is (2, 0), and it predicts the 16x16 CU exactly
+    def late_pair(part, rx, ry):
+        slice_ = RANDOM_ACCESS
+        job = bare_job(part, rx, ry, slice_, (2, 2), (0, 0), 8, 0)
+        base_l0, base_l1 = slice_.true_mv(0, 0), slice_.true_mv(1, 0)
+        shift = [int(v) for v in rng.integers(-3, 4, 3)]
+        first_l1 = (base_l1[0] + 2 + shift[0], base_l1[1])
+        second_l1 = (base_l1[0] - 5, base_l1[1] + 3 + shift[1])
+        third_l0 = (base_l0[0] + 1, base_l0[1] + shift[2])
+        job.spatial[0] = model.Record.of(model.Motion((0, 1), (0, 0), ((0, 0), first_l1)))
+        job.spatial[1] = model.Record.of(model.Motion((0, 1), (0, 0), ((0, 0), second_l1)))
+        job.spatial[2] = model.Record.of(model.Motion((1, 0), (0, 0), (third_l0, (0, 0))))
+        pair = model.Motion((1, 1), (0, 0), (third_l0, first_l1))
+        job.source = prediction_source(pictures, slice_, pair, 16 * rx, 16 * ry, 16)
+        outcome = stream.add(job, slice_)
+        assert [c.kind for c in outcome.lists[0]] == ["A1", "B1", "B0", "comb20", "comb21"]
+        assert outcome.best[0].index == 3 and outcome.best[0].cost == 4 * 8
+
+    for part in range(8):
+        late_temporal(part, 4, 1 + part)
+    for part in range(8):
+        zero_only(part, 5, 1 + part, 1)
+    for part in range(8):
+        zero_only(part, 6, 1 + part, 3)
+    for part in range(8):
+        late_pair(part, 7, 1 + part)
+    return stream
+
+
 def case_restart(pictures):
     stream = Stream("restart", pictures)
     rng = np.random.default_rng(808)
@@ -689,7 +754,7 @@ def case_restart(pictures):
 
 
 CASE_LIST = [case_workload, case_worst, case_zscan, case_roworder, case_updates, case_slices,
-             case_stagger, case_noread, case_shared_edge, case_restart]
+             case_stagger, case_noread, case_shared_edge, case_lists, case_restart]
 
 
 def main(names):
