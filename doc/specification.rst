@@ -308,6 +308,67 @@ source therefore staggers the partitions' row starts by at least 448 cycles.
 The rates above are for steady state, and a row start costs its partition
 448 cycles of the fill port.
 
+Floorplan
+---------
+
+The outline follows from the trial netlist. A partition holds about 11,500
+um2 of cells once its flops are scan flops, and 5,618 um2 of SRAM (eight
+banks of 16.72 x 42 um). At 53% utilization, cells, taps and macros over the
+core, the core must be about 32,300 um2. Partition origins lie on the 50-um
+bump pitch, so a partition's width plus its channel (at most 10 um) and its
+height plus the spine (at least 50 um) are whole multiples of 50 um. A
+150-um column would need a 229-um height (aspect 1.58), so the column pitch
+is 200 um:
+
+===================  ==============================================
+item                 size
+===================  ==============================================
+partition outline    195 x 170 um (aspect 1.15), 53.1% utilization
+column pitch         200 um, 5-um channels
+row pitch            250 um, 80-um spine
+top die              800 x 420 um
+===================  ==============================================
+
+The north row (``u_part0`` to ``u_part3``, R0) and the south row
+(``u_part4`` to ``u_part7``, MX) face the spine, which holds all top logic.
+The fill input enters at the west end of the spine, and the job, result and
+AHB ports at the east end.
+
+In each partition the two 2x2 bank clusters sit in the north-west (list 0)
+and north-east (list 1) corners. In each cluster two banks face east (MY)
+and two west (R0) across a 15-um channel, which holds the row registers and
+the fill write register next to the banks' pins. The interpolator lies
+between the clusters, and the SATD, cost, job, merge list and result units in
+the southern band next to the pins. All pins are on the south edge on M5.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only. One third of the M6 tracks of every partition and of the spine are
+kept free of partition and top metal, in east-west corridors across the
+whole cluster for the encoder's reconstructed-pixel buses. The corridors are
+symmetric about a partition's mid-height, so the mirrored row lines up with
+the other. The partition grid is M1 and M2 rails with M5 and M6 straps
+outside the corridors, the same in all eight placements. The top adds M7
+straps down onto the partitions' M6 straps, and M8 and M9 straps fed from the
+bump array.
+
+Note that 200 um is not a whole number of M5 tracks (0.048 um), so the
+partition pins on M5 fall on the top's tracks in every third column only.
+
+Power grid
+~~~~~~~~~~
+
+Supply enters from one bump array on a 50-um pitch, VDD and VSS on
+alternate rows, so each rail has bumps every 50 um in x and every 100 um in
+y. The array's offset is chosen so that every partition, mirrored or not,
+sees the same bumps. Static IR drop is held to 3% of VDD for each rail at
+1.25 times the peak workload's power. The partition has 1.25% and the top
+1.75%, since their drops add, and the sign-off command measures at the
+workload's own power, so its limits are 1.0% for ``mme_part`` and 1.4% for
+``mme_top``. Each SRAM counts 2.5 mW, reading every cycle. The kit's view of
+the SRAM also charges 1.345 pJ on each clock edge (2.85 mW at 943 ps) and its
+own leakage, so power and IR read a run-time copy of the view without them,
+made by ``scripts/sram_view.tcl``.
+
 Clocks, resets and test
 -----------------------
 
