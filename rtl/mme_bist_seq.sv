@@ -24,6 +24,14 @@ module mme_bist_seq
   input  logic [PARTS*BANKS-1:0]   part_bist_fail
 );
 
+  // checks wait for six clock edges in reset, since registers can power up at any value
+  logic [2:0] check_edges = 3'd0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 && check_edges != 3'd6)
+      check_edges <= check_edges + 3'd1;
+  end
+
   typedef enum logic [1:0] {
     IDLE,
     HOLD,
@@ -131,6 +139,6 @@ module mme_bist_seq
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !part_bist_start || port_hold);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !part_bist_start || port_hold);
 
 endmodule

@@ -28,6 +28,14 @@ module mme_collect
   input  logic                        res_ready
 );
 
+  // checks wait for six clock edges in reset, since registers can power up at any value
+  logic [2:0] check_edges = 3'd0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 && check_edges != 3'd6)
+      check_edges <= check_edges + 3'd1;
+  end
+
   localparam int COLUMNS = PARTS / 2;
   localparam int FIFO_LOG2 = 4;
 
@@ -154,7 +162,7 @@ module mme_collect
     assign chain_data[column] = stage_data;
 
     // one beat enters the chain in a cycle, and never on top of a passing one
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (32'(take[NORTH]) + 32'(take[SOUTH]) + 32'(upstream_valid)) <= 32'd1);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) (32'(take[NORTH]) + 32'(take[SOUTH]) + 32'(upstream_valid)) <= 32'd1);
   end
 
   // result fifo and output register
@@ -211,13 +219,13 @@ module mme_collect
 
     assign part_busy[part] = (busy_count[part] != '0);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take_last[part] && (busy_count[part] == '0) && !job_started[part]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !(take_last[part] && (busy_count[part] == '0) && !job_started[part]));
   end
 
   assign idle = !packet_open && (open_flag == '0) && (chain_valid == '0) && fifo_empty && !res_valid;
 
   // checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(arrive && fifo_full));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (open_flag & (open_flag - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !(arrive && fifo_full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) (open_flag & (open_flag - 1'b1)) == '0);
 
 endmodule

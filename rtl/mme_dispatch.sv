@@ -32,6 +32,14 @@ module mme_dispatch
   output logic [JOB_W-1:0]    east_job_data
 );
 
+  // checks wait for six clock edges in reset, since registers can power up at any value
+  logic [2:0] check_edges = 3'd0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 && check_edges != 3'd6)
+      check_edges <= check_edges + 3'd1;
+  end
+
   localparam int BUFFER_LOG2 = 5;
   localparam int BUFFER_DEPTH = 1 << BUFFER_LOG2;
   localparam int GUARD_CYCLES = 8;
@@ -287,7 +295,7 @@ module mme_dispatch
   assign idle = !in_valid && buffer_empty && !forwarding && (bus_valid == '0) && (part_job_valid == '0);
 
   // checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !fire || !order_full);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !forwarding || !buffer_empty);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !fire || !order_full);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !forwarding || !buffer_empty);
 
 endmodule

@@ -45,6 +45,14 @@ module mme_eval
   output logic [BANKS-1:0]           bist_fail
 );
 
+  // checks wait for six clock edges in reset, since registers can power up at any value
+  logic [2:0] check_edges = 3'd0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 && check_edges != 3'd6)
+      check_edges <= check_edges + 3'd1;
+  end
+
   localparam int HALF = LANES / 2;
 
   // evaluation table
@@ -276,7 +284,7 @@ module mme_eval
   );
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_edges == 3'd6) begin
       // lanes split evenly between the lists
       assert (LANES % 2 == 0 && LANES >= 4 && LANES <= 12);
 

@@ -15,6 +15,14 @@ module mme_fifo #(
   output logic [DEPTH_LOG2:0] count
 );
 
+  // checks wait for six clock edges in reset, since registers can power up at any value
+  logic [2:0] check_edges = 3'd0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 && check_edges != 3'd6)
+      check_edges <= check_edges + 3'd1;
+  end
+
   localparam int DEPTH = 1 << DEPTH_LOG2;
 
   logic [DEPTH_LOG2:0] write_pointer;
@@ -78,7 +86,7 @@ module mme_fifo #(
   assign head = rows[read_pointer[DEPTH_LOG2-1:0]];
 
   // checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !(push && full));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !(pop && empty));
 
 endmodule

@@ -41,6 +41,14 @@ module mme_fill_spine
   output logic [FILL_W-1:0]      east_fill_data
 );
 
+  // checks wait for six clock edges in reset, since registers can power up at any value
+  logic [2:0] check_edges = 3'd0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 && check_edges != 3'd6)
+      check_edges <= check_edges + 3'd1;
+  end
+
   localparam logic [PARTS-1:0] WEST_PARTS = 8'b0011_0011;
 
   typedef struct packed {
@@ -205,13 +213,13 @@ module mme_fill_spine
     assign pending[part] = (pending_count[part] != '0);
 
     // checks
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pending_count[part] <= 2'd1);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start_q[part] || ((pending_count[part] != '0) && !window_empty[part]));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !$past(send && (target == 3'(part))) || part_fill_valid[part]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) pending_count[part] <= 2'd1);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !start_q[part] || ((pending_count[part] != '0) && !window_empty[part]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !$past(send && (target == 3'(part))) || part_fill_valid[part]);
     if (WEST_PARTS[part]) begin : g_west_check
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !part_fill_valid[part] || !(running[part] && in_window(west_fill_col, running_base[part])));
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !part_fill_valid[part] || !(running[part] && in_window(west_fill_col, running_base[part])));
     end else begin : g_east_check
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !part_fill_valid[part] || !(running[part] && in_window(east_fill_col, running_base[part])));
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !part_fill_valid[part] || !(running[part] && in_window(east_fill_col, running_base[part])));
     end
   end
 

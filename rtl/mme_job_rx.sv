@@ -43,6 +43,14 @@ module mme_job_rx
   output logic [JOB_SRC_BEATS-1:0][JOB_W-1:0] source_rows
 );
 
+  // checks wait for six clock edges in reset, since registers can power up at any value
+  logic [2:0] check_edges = 3'd0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 && check_edges != 3'd6)
+      check_edges <= check_edges + 3'd1;
+  end
+
   localparam int HEADER_W = 113;
   localparam int FIRST_SOURCE = 1;
   localparam int FIRST_SPATIAL = FIRST_SOURCE + JOB_SRC_BEATS;
@@ -241,7 +249,7 @@ module mme_job_rx
   end
 
   // packet framing checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !beat_valid || beat_last == (beat_index == 5'(JOB_BEATS - 1)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(beat_valid && packet_held));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !beat_valid || beat_last == (beat_index == 5'(JOB_BEATS - 1)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !(beat_valid && packet_held));
 
 endmodule

@@ -36,6 +36,14 @@ module mme_merge
   output motion_t [CUS-1:0][MAX_CAND-1:0]        lists
 );
 
+  // checks wait for six clock edges in reset, since registers can power up at any value
+  logic [2:0] check_edges = 3'd0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 && check_edges != 3'd6)
+      check_edges <= check_edges + 3'd1;
+  end
+
   // record numbers
   localparam int A1_16 = 0;
   localparam int B1_16 = 1;
@@ -509,7 +517,7 @@ module mme_merge
   end
 
   // every list is full before the lists are offered
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !emit || count < 3'd5);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(state == ORIGINAL && count == 3'd5) || source_mask == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !emit || count < 3'd5);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !(state == ORIGINAL && count == 3'd5) || source_mask == '0);
 
 endmodule

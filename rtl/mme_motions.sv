@@ -36,6 +36,14 @@ module mme_motions
   output motion_t                             lookup_motion
 );
 
+  // checks wait for six clock edges in reset, since registers can power up at any value
+  logic [2:0] check_edges = 3'd0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 && check_edges != 3'd6)
+      check_edges <= check_edges + 3'd1;
+  end
+
   localparam int ENTRIES = CUS * MAX_CAND;
 
   // window test of one block, relative to the region origin
@@ -291,7 +299,7 @@ module mme_motions
   end
 
   // a job starts only once its requests are all out
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !job_start || (remaining == '0 && !eval_valid));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !lookup_valid || remaining == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !job_start || (remaining == '0 && !eval_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !lookup_valid || remaining == '0);
 
 endmodule

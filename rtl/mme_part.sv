@@ -366,10 +366,18 @@ module mme_part
     end
   end
 
-  assert property (@(posedge clk) disable iff (part_rst_n !== 1'b1) !fill_free || free_owed);
-  assert property (@(posedge clk) disable iff (part_rst_n !== 1'b1) !(fill_start && free_owed));
-  assert property (@(posedge clk) disable iff (part_rst_n !== 1'b1) !job_go || update_owed);
-  assert property (@(posedge clk) disable iff (part_rst_n !== 1'b1) !(update_written && update_owed));
-  assert property (@(posedge clk) disable iff (part_rst_n !== 1'b1) !job_done || running);
+  // checks wait for six clock edges in reset, since registers can power up at any value
+  logic [2:0] check_edges = 3'd0;
+
+  always @(posedge clk) begin
+    if (part_rst_n !== 1'b1 && check_edges != 3'd6)
+      check_edges <= check_edges + 3'd1;
+  end
+
+  assert property (@(posedge clk) disable iff (part_rst_n !== 1'b1 || check_edges != 3'd6) !fill_free || free_owed);
+  assert property (@(posedge clk) disable iff (part_rst_n !== 1'b1 || check_edges != 3'd6) !(fill_start && free_owed));
+  assert property (@(posedge clk) disable iff (part_rst_n !== 1'b1 || check_edges != 3'd6) !job_go || update_owed);
+  assert property (@(posedge clk) disable iff (part_rst_n !== 1'b1 || check_edges != 3'd6) !(update_written && update_owed));
+  assert property (@(posedge clk) disable iff (part_rst_n !== 1'b1 || check_edges != 3'd6) !job_done || running);
 
 endmodule

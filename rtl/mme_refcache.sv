@@ -37,6 +37,14 @@ module mme_refcache
   output logic [BANKS-1:0]      bist_mismatch
 );
 
+  // checks wait for six clock edges in reset, since registers can power up at any value
+  logic [2:0] check_edges = 3'd0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 && check_edges != 3'd6)
+      check_edges <= check_edges + 3'd1;
+  end
+
   logic                     write_last;
   logic                     write_list;
   logic [4:0]               write_row;
@@ -195,7 +203,7 @@ module mme_refcache
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_edges == 3'd6) begin
       if (beat_seen) begin
         assert (!bist_mode && bank_write == (beat_list ? 8'hF0 : 8'h0F));
       end

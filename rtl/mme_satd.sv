@@ -28,6 +28,14 @@ module mme_satd
   output logic [1:0]              block_column
 );
 
+  // checks wait for six clock edges in reset, since registers can power up at any value
+  logic [2:0] check_edges = 3'd0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 && check_edges != 3'd6)
+      check_edges <= check_edges + 3'd1;
+  end
+
   localparam int HALF = LANES / 2;
 
   // lane targets in the band buffer
@@ -264,7 +272,7 @@ module mme_satd
 
   // a band is taken before the band two places later overwrites it
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_edges == 3'd6) begin
       assert ((pending_set & pending) == '0);
     end
   end

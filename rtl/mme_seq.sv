@@ -59,6 +59,14 @@ module mme_seq
   output logic [3:0]           step_row_b
 );
 
+  // checks wait for six clock edges in reset, since registers can power up at any value
+  logic [2:0] check_edges = 3'd0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 && check_edges != 3'd6)
+      check_edges <= check_edges + 3'd1;
+  end
+
   localparam int HALF = LANES / 2;
   localparam logic [4:0] HALF_COUNT = 5'(HALF);
   localparam logic [2:0] WRAP_NARROW = 3'(8 % HALF);
@@ -391,7 +399,7 @@ module mme_seq
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_edges == 3'd6) begin
       if (reads_done) begin
         assert (job_seen && !reads_seen);
       end
@@ -403,7 +411,7 @@ module mme_seq
 
   // a row joins the lanes exactly at the offset it was shifted for
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_edges == 3'd6) begin
       if (step_consume) begin
         assert (a_remaining[2:0] == b_tag.offset);
       end

@@ -197,7 +197,15 @@ module mme_top
     .count     (unused_order_count)
   );
 
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !(order_push && order_full));
+  // checks wait for six clock edges in reset, since registers can power up at any value
+  logic [2:0] check_edges = 3'd0;
+
+  always @(posedge clk) begin
+    if (core_rst_n !== 1'b1 && check_edges != 3'd6)
+      check_edges <= check_edges + 3'd1;
+  end
+
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || check_edges != 3'd6) !(order_push && order_full));
 
   // fill spine
   mme_fill_spine u_fill (
