@@ -4,7 +4,8 @@ LAYPNR := $(shell command -v laypnr)
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the flow's targets run one after another, also where make runs other work side by side
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(LEVEL_BUILD)/orfs) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' PARTITION=$(abspath $(BUILD)/mme_part/abstract)
@@ -33,15 +34,48 @@ $(RESULTS)/3_place.def: $(STAMPS)/reports.sha | $(RESULTS)/3_place.odb
 	  REPORT_ODB=$(abspath $(RESULTS)/3_place.odb) REPORT_SDC=$(abspath $(SDC_SHIFT)) REPORT_MODE=shift \
 	  REPORT_DIR=$(abspath $(REPORTS)/place)
 
-# the abstract of the placed partition, one corner a session
-$(ABSTRACT)/$(LEVEL).lef: $(STAMPS)/abstract.sha | $(RESULTS)/3_place.odb
+# $(call report_stage,STAGE,ODB): timing of a saved stage in both modes
+define report_stage
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=report_$(1)_$$mode \
+	    REPORT_ODB=$(abspath $(2)) REPORT_SDC=$(abspath constraints/$(LEVEL))_$$mode.sdc REPORT_MODE=$$mode \
+	    REPORT_STAGE=$(1) REPORT_DIR=$(abspath $(REPORTS)/$(1)) || exit 1; \
+	done
+endef
+
+# clock tree with its timing repair, global route with its repair, detailed route and fill cells
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+	$(call report_stage,cts,$@)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha | $(RESULTS)/4_cts.odb
+	$(ORFS) do-grt
+	$(call report_stage,grt,$@)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call report_stage,route,$@)
+
+# the final database, its DEF and its GDS, where the sign-off configuration finds them
+$(FINAL)/$(LEVEL).def: $(STAMPS)/final.sha | $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+	@mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.gds $(FINAL)/$(LEVEL).gds
+	cp $(RESULTS)/6_final.def $@
+
+# the routed partition's views: abstract, Liberty of each corner in a session of its own, netlist,
+# parasitics and constraints
+$(ABSTRACT)/$(LEVEL).lef: $(STAMPS)/abstract.sha | $(FINAL)/$(LEVEL).def
 	@mkdir -p $(ABSTRACT)
-	grep -v set_driving_cell $(SDC_FUNC) > $(ABSTRACT)/views.sdc
+	grep -v set_driving_cell $(SDC_LAYOUT) > $(ABSTRACT)/views.sdc
 	for corner in $(ABSTRACT_CORNERS); do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner CORNER=$$corner \
-	    ABSTRACT_ODB=$(abspath $(RESULTS)/3_place.odb) ABSTRACT_SDC=$(abspath $(ABSTRACT)/views.sdc) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$$corner CORNER=$$corner CORNERS= \
+	    ABSTRACT_ODB=$(abspath $(RESULTS)/6_final.odb) ABSTRACT_SDC=$(abspath $(ABSTRACT)/views.sdc) \
 	    ABSTRACT_DIR=$(abspath $(ABSTRACT)) || exit 1; \
 	done
+	cp $(RESULTS)/6_final.v $(ABSTRACT)/$(LEVEL).v
+	cp $(RESULTS)/6_final.spef $(ABSTRACT)/$(LEVEL).spef
+	cp $(RESULTS)/6_final.sdc $(ABSTRACT)/$(LEVEL).sdc
 
 # equivalence of the placed netlist with the RTL, in functional mode (scan enable and test mode low)
 EQUIVALENCE = $(LEVEL_BUILD)/eqcheck

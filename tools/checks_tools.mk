@@ -1,0 +1,74 @@
+# the project's own checks that run on laypnr (flat timing, clock trees) and Poppy (scan shift,
+# four-state reset); their settings and file lists are in scripts/checks.mk
+
+.PHONY: check-flat-timing check-clock-tree check-scan-shift check-reset-x
+
+# stops before the lock is taken when a layout or its parasitics are missing
+check_inputs = missing=0; for file in $(1); do [ -r $$file ] || { echo "missing $$file"; missing=1; }; done; exit $$missing
+
+# wire estimates and a matching netlist of each placed level, for development only
+$(CHECKS)/estimate/%.spef $(CHECKS)/estimate/%.v: FORCE
+	@mkdir -p $(@D)
+	MACRO_LEFS="$(if $(filter mme_top,$*),$(CHECK_PART_LEF),$(PLATFORM_DIR)/lef/fakeram_256x64.lef)" \
+	MACRO_LIBS="$(if $(filter mme_top,$*),$(CHECK_PART_LIB),$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib)" \
+	DEF=$(if $(filter mme_top,$*),$(CHECK_TOP_DEF),$(CHECK_PART_DEF)) SPEF=$(CHECKS)/estimate/$*.spef \
+	NETLIST=$(CHECKS)/estimate/$*.v laypnr -exit scripts/estimate_spef.tcl > $(CHECKS)/estimate/$*.log 2>&1 \
+	  || { tail -20 $(CHECKS)/estimate/$*.log; exit 1; }
+
+CHECK_ESTIMATES = $(if $(filter place,$(CHECK_STAGE)),$(CHECKS)/estimate/mme_part.spef $(CHECKS)/estimate/mme_top.spef)
+
+# flat timing of the whole cluster in each mode and corner, one session at a time beside sign-off
+check-flat-timing: $(CHECK_SEQ_FILES) $(CHECK_ESTIMATES)
+	@mkdir -p $(CHECKS)/flat
+	@rm -f $(CHECKS)/flat/*.result
+	@$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(foreach corner,$(CHECK_CORNERS),$(call check_spef,mme_top,$(corner)) $(call check_spef,mme_part,$(corner))))
+	@for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
+	  MODE=$$mode CORNER=$$corner PARASITICS=$(CHECK_PARASITICS) REPORT_DIR=$(CHECKS)/flat SEQ_LIBS=$(CHECK_SEQ_LIBS) \
+	  TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) \
+	  TOP_SPEF=$(call check_spef,mme_top,$$corner) PART_SPEF=$(call check_spef,mme_part,$$corner) \
+	  flock /tmp/mme-signoff.lock laypnr -exit scripts/flat_timing.tcl > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1 \
+	    || { grep -E '^flat_timing|ERROR' $(CHECKS)/flat/$${mode}_$$corner.log | tail -5; }; \
+	done; done
+	@$(if $(filter estimate,$(CHECK_PARASITICS)),echo "ESTIMATE: placed layouts with wire estimates and ideal clocks, not for sign-off")
+	@printf '%-6s %-3s %9s %11s %9s %11s %6s  %s\n' mode corner "WNS ps" "TNS ps" "hold ps" "hold TNS" "no RC" result
+	@status=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
+	  if [ -s $(CHECKS)/flat/$${mode}_$$corner.result ]; then cat $(CHECKS)/flat/$${mode}_$$corner.result; \
+	  else printf '%-6s %-3s  did not run, see %s\n' $$mode $$corner $(CHECKS)/flat/$${mode}_$$corner.log; status=1; fi; \
+	done; done; \
+	if grep -q FAIL $(CHECKS)/flat/*.result 2>/dev/null; then status=1; fi; \
+	exit $$status
+
+# insertion delay and skew of every clock at each level, from the flat cluster at the slow corner
+check-clock-tree: $(CHECK_SEQ_FILES) $(CHECK_ESTIMATES)
+	@mkdir -p $(CHECKS)/clocks
+	@$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(call check_spef,mme_top,SS) $(call check_spef,mme_part,SS))
+	@CORNER=SS SEQ_LIBS=$(CHECK_SEQ_LIBS) TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) \
+	TOP_SPEF=$(call check_spef,mme_top,SS) PART_SPEF=$(call check_spef,mme_part,SS) PARASITICS=$(CHECK_PARASITICS) \
+	flock /tmp/mme-signoff.lock laypnr -exit scripts/clock_tree.tcl > $(CHECKS)/clocks/clock_tree.log 2>&1; \
+	status=$$?; sed -n '/^clock /,$$p' $(CHECKS)/clocks/clock_tree.log; grep '^clock_tree:' $(CHECKS)/clocks/clock_tree.log; \
+	exit $$status
+
+# a shift through all 34 chains of the final netlists, against the chains traced in them
+check-scan-shift: $(CHECK_OWN_MODELS)
+	@mkdir -p $(CHECKS)/scan
+	@python3 scripts/scan_shift.py trace --top $(CHECK_TOP_NETLIST) --part $(CHECK_PART_NETLIST) \
+	  --cells $(CHECK_CELL_MODELS) $(CHECK_OWN_MODELS) --json $(CHECKS)/scan/chains.json
+	@printf '%s\n' $(CHECK_GATE_FILES) scripts/scan_shift_tb.sv > $(CHECKS)/scan/files.f
+	@poppy sim -f $(CHECKS)/scan/files.f --top scan_shift_tb --seed 1 \
+	  +cycles=$$(python3 -c 'import json, sys; print(max(c["length"] for c in json.load(open(sys.argv[1]))["chains"]) + 600)' $(CHECKS)/scan/chains.json) \
+	  > $(CHECKS)/scan/shift.log 2>&1 || { tail -20 $(CHECKS)/scan/shift.log; exit 1; }
+	@python3 scripts/scan_shift.py judge --json $(CHECKS)/scan/chains.json --log $(CHECKS)/scan/shift.log
+
+# four states from power-up: no control output unknown once the resets have acted, on the RTL and
+# on the final netlists
+check-reset-x: $(CHECK_OWN_MODELS)
+	@mkdir -p $(CHECKS)/reset
+	@printf '%s\n' $(RTL_FILES) tb/models/fakeram_256x64.sv scripts/scan_icg.sv $(CHECK_OWN_MODELS) scripts/reset_x_tb.sv > $(CHECKS)/reset/rtl.f
+	@printf '%s\n' $(CHECK_GATE_FILES) scripts/reset_x_tb.sv > $(CHECKS)/reset/gates.f
+	@status=0; for design in rtl gates; do \
+	  poppy sim -f $(CHECKS)/reset/$$design.f --top reset_x_tb --seed 1 > $(CHECKS)/reset/$$design.log 2>&1 || status=1; \
+	  grep -q '^RESETX PASS' $(CHECKS)/reset/$$design.log || status=1; \
+	  printf '%-6s %s\n' $$design "$$(grep -E '^RESETX (PASS|FAIL)|RESETX FAIL|Error|error:' $(CHECKS)/reset/$$design.log | head -1)"; \
+	  grep -E '^RESETX [0-9]' $(CHECKS)/reset/$$design.log | head -5; \
+	  grep -E '^RESETX qualified' $(CHECKS)/reset/$$design.log; \
+	done; exit $$status
