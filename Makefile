@@ -6,7 +6,8 @@ LEVEL ?= mme_part
 BUILD ?= build
 NUM_CORES ?= 6
 LEVELS = mme_part mme_top
-STAGES = synth floorplan place abstract check-floorplan check-placed equivalence early picture
+STAGES = synth floorplan place abstract check-floorplan check-placed equivalence early picture \
+  cts grt route final views signoff
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LEVEL_BUILD = $(BUILD)/$(LEVEL)
@@ -17,12 +18,17 @@ RESULTS = $(LEVEL_BUILD)/orfs/results/asap7/$(LEVEL)/base
 LOGS = $(LEVEL_BUILD)/orfs/logs/asap7/$(LEVEL)/base
 REPORTS = $(LEVEL_BUILD)/reports
 ABSTRACT = $(LEVEL_BUILD)/abstract
+FINAL = $(LEVEL_BUILD)/final
 CONFIG = flow/$(LEVEL)/config.mk
 comma = ,
 
 RTL_FILES ?= rtl/mme_pkg.sv $(filter-out rtl/mme_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC = constraints/$(LEVEL)_func.sdc
+# the sign-off and layout func SDCs and the file that both source
+SDC_FUNC_FILES = $(wildcard constraints/$(LEVEL)_func*.sdc)
 SDC_SHIFT = constraints/$(LEVEL)_shift.sdc
+# the layout's own SDC, as the level's flow settings name it
+SDC_LAYOUT := $(shell sed -n 's|^export SDC_FILE *= *$$(ROOT)/||p' $(CONFIG))
 
 # the stock flop map takes DFFHQx4, which has no scan twin, and the platform resets this list,
 # so it is given on the flow's command line
@@ -44,6 +50,7 @@ SYNTH_LEAK_PRICE = 0.04
 FLOORPLAN_SCRIPTS = $(wildcard flow/$(LEVEL)/outline.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/macros.tcl \
   flow/$(LEVEL)/partitions.tcl flow/$(LEVEL)/pdn.tcl) flow/scan_swap.tcl flow/corridors.tcl
 PLACE_SCRIPTS = flow/$(LEVEL)/scan_stitch.tcl flow/scan_chains.tcl flow/repair_placed.tcl
+CTS_SCRIPTS = $(wildcard flow/$(LEVEL)/before_tree.tcl flow/$(LEVEL)/after_tree.tcl)
 
 ifeq ($(LEVEL),mme_part)
 SYNTH_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -55,13 +62,18 @@ SYNTH_BLACKBOXES = mme_part
 PARTITION_VIEWS = $(BUILD)/mme_part/abstract/mme_part.lef $(BUILD)/mme_part/abstract/mme_part_WC.lib
 endif
 
-.PHONY: $(STAGES) ci-flow partition-views FORCE $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
+.PHONY: bumps $(STAGES) ci-flow partition-views FORCE $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 FORCE:
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.def
 abstract: $(ABSTRACT)/$(LEVEL).lef
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(FINAL)/$(LEVEL).def
+views: abstract
 
 $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))): FORCE
 	$(MAKE) $(patsubst $(firstword $(subst -, ,$@))-%,%,$@) LEVEL=$(firstword $(subst -, ,$@))
@@ -74,21 +86,33 @@ define stamp
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(LEVEL) $(SYNTH_LIBS) $(SYNTH_LEFS) $(DONT_USE_CELLS) $(SYNTH_BLACKBOXES) $(SYNTH_LEAK_PRICE) $(SYNTH_VERSION))
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC_FILES) tools/synth.tcl,$(LEVEL) $(SYNTH_LIBS) $(SYNTH_LEFS) $(DONT_USE_CELLS) $(SYNTH_BLACKBOXES) $(SYNTH_LEAK_PRICE) $(SYNTH_VERSION))
 
 $(STAMPS)/floorplan.sha: $(NETLIST) $(if $(PARTITION_VIEWS),partition-views) FORCE
-	$(call stamp,$(NETLIST) $(PARTITION_VIEWS) $(SDC_FUNC) $(CONFIG) flow/$(LEVEL)/floorplan.mk $(FLOORPLAN_SCRIPTS),$(DONT_USE_CELLS) $(LAYOUT_VERSION))
+	$(call stamp,$(NETLIST) $(PARTITION_VIEWS) $(SDC_FUNC_FILES) $(CONFIG) flow/$(LEVEL)/floorplan.mk $(FLOORPLAN_SCRIPTS),$(DONT_USE_CELLS) $(LAYOUT_VERSION))
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	$(call stamp,$(STAMPS)/floorplan.sha flow/$(LEVEL)/place.mk $(PLACE_SCRIPTS),)
 
 $(STAMPS)/reports.sha: $(STAMPS)/place.sha FORCE
-	$(call stamp,$(STAMPS)/place.sha flow/report_timing.tcl $(SDC_FUNC) $(SDC_SHIFT),)
+	$(call stamp,$(STAMPS)/place.sha flow/report_timing.tcl $(SDC_FUNC_FILES) $(SDC_SHIFT),)
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+	$(call stamp,$(STAMPS)/place.sha $(wildcard flow/$(LEVEL)/cts.mk) $(CTS_SCRIPTS),)
+
+$(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
+	$(call stamp,$(STAMPS)/cts.sha,)
+
+$(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
+	$(call stamp,$(STAMPS)/grt.sha,)
+
+$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
+	$(call stamp,$(STAMPS)/route.sha,)
 
 # the partition's views for the fast, typical and slow corners
 ABSTRACT_CORNERS = BC TC WC
-$(STAMPS)/abstract.sha: $(STAMPS)/place.sha FORCE
-	$(call stamp,$(STAMPS)/place.sha flow/abstract.tcl,$(ABSTRACT_CORNERS))
+$(STAMPS)/abstract.sha: $(STAMPS)/final.sha FORCE
+	$(call stamp,$(STAMPS)/final.sha flow/abstract.tcl flow/corridors.tcl $(SDC_LAYOUT),$(ABSTRACT_CORNERS))
 
 partition-views:
 	$(MAKE) abstract LEVEL=mme_part
@@ -97,9 +121,16 @@ check-floorplan: $(RESULTS)/3_place.def
 	LEVEL=$(LEVEL) DEF=$(RESULTS)/3_place.def PARTITION_LEF=$(BUILD)/mme_part/abstract/mme_part.lef \
 	openroad -exit -no_splash scripts/check_floorplan.tcl
 
+# the top's bump plan and the sign-off command's supply sources, from its final DEF
+bumps: $(FINAL)/mme_top.def
+	@mkdir -p $(REPORTS)
+	BUMP_DEF=$< BUMP_LEFS=$(BUILD)/mme_part/abstract/mme_part.lef \
+	BUMP_PLAN=$(REPORTS)/bump_plan.txt BUMP_SOURCES=$(REPORTS)/bump_sources.toml \
+	openroad -exit -no_splash flow/mme_top/bumps.tcl
+
 # the sign-off command's constraint and tap checks on the placed DEF
 early: $(RESULTS)/3_place.def $(if $(PARTITION_VIEWS),partition-views)
-	signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.def
+	flock /tmp/mme-signoff.lock signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.def
 
 # a picture of the placed layout
 PICTURE_LEFS_mme_part = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -118,8 +149,52 @@ check-placed: $(RESULTS)/3_place.def
 	done
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_supply.tcl) RUN_LOG_NAME_STEM=check_supply CHECK_ODB=$(abspath $(RESULTS)/3_place.odb)
 
-# continuous integration: the partition through placement, its checks and its equivalence with the RTL
-ci-flow:
-	$(MAKE) -k LEVEL=mme_part place check-floorplan check-placed equivalence
+# the SRAM's view for power and IR, which every sign-off run reads
+SRAM_VIEW = $(BUILD)/views/fakeram_256x64.lib
+$(SRAM_VIEW): scripts/sram_view.tcl
+	tclsh scripts/sram_view.tcl $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $@
+
+early: $(SRAM_VIEW)
+
+# the whole sign-off of the level's final layout, one heavy run on the machine at a time
+SIGNOFF_CORES ?= 8
+signoff: $(FINAL)/$(LEVEL).def $(SRAM_VIEW)
+	flock /tmp/mme-signoff.lock signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(LEVEL)
+
+# continuous integration, with its independent parts side by side under make -j
+CI = $(BUILD)/ci
+CI_CORES = 4
+CI_CORES_mme_top = 6
+PART_PLACED = $(BUILD)/mme_part/orfs/results/asap7/mme_part/base/3_place.def
+.PHONY: ci ci-model ci-place ci-early-mme_part ci-early-mme_top $(addprefix ci-bench-,$(LEVELS))
+
+CI_PARTS = ci-model $(addprefix ci-bench-,$(LEVELS)) ci-flow ci-early-mme_part ci-early-mme_top
+ci: $(SRAM_VIEW)
+	$(MAKE) -k -j $(words $(CI_PARTS)) $(CI_PARTS)
+
+ci-model:
+	python3 model/test_model.py
+	python3 model/check_paper.py
+
+$(addprefix ci-bench-,$(LEVELS)): ci-bench-%: $(SRAM_VIEW)
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants \
+	  -j $(or $(CI_CORES_$*),$(CI_CORES)) --out $(CI)/$*
+
+# the partition through placement, its checks and its equivalence with the RTL
+ci-place:
+	$(MAKE) LEVEL=mme_part NUM_CORES=$(CI_CORES) $(PART_PLACED)
+
+ci-flow: ci-place
+	$(MAKE) -k -j 1 LEVEL=mme_part NUM_CORES=$(CI_CORES) check-floorplan check-placed equivalence
+
+ci-early-mme_part: ci-place $(SRAM_VIEW)
+	flock /tmp/mme-signoff.lock signoff run signoff/mme_part.toml --early $(PART_PLACED) --out $(CI)/mme_part.early
+
+# the top is judged on its synthesized netlist, with the partition as a black box
+ci-early-mme_top: $(SRAM_VIEW)
+	$(MAKE) LEVEL=mme_top NUM_CORES=$(CI_CORES) synth
+	flock /tmp/mme-signoff.lock signoff run signoff/mme_top.toml --early $(BUILD)/mme_top/synth/mme_top.v --out $(CI)/mme_top.early
 
 include tools/tools.mk
+include scripts/checks.mk
+include tools/checks_tools.mk

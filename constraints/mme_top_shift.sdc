@@ -45,13 +45,14 @@ set_input_delay {*}$fabric -min 0 $inputs
 set_output_delay {*}$fabric -max $budget $outputs
 set_output_delay {*}$fabric -min 0 $outputs
 
-# rst_n is asynchronous. Every path from it is bounded to one clk period whatever the tree, and its
-# input delay of 0 only makes its endpoints count as timed. In test mode it also bypasses the reset
-# synchronizer and reaches the registers directly. The synchronizer's first stage samples it at any
-# time, so hold is not checked there. Its other paths keep theirs.
-set_input_delay 0 -clock clk [get_ports rst_n]
+# rst_n is asynchronous. Every path from it is bounded to one clk period whatever the tree. In test
+# mode it also bypasses the reset synchronizers and reaches the registers directly, so its input
+# delay of 0 counts from the mean clock arrival, as every port's budget does, and its hold is judged
+# against the tree. The synchronizers' first stages sample it at any time, so hold is not checked
+# there. Its other paths keep theirs.
+set_input_delay 0 {*}$core [get_ports rst_n]
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n] -to [get_pins u_reset_sync.stage1*/D]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.stage1*/D u_port_reset_sync.stage1*/D}]
 
 # clk and hclk stay asynchronous in shift, and no chain mixes them. The functional crossings keep
 # their bound of one clk period with no hold check.

@@ -1,10 +1,22 @@
-# one mode of a saved stage, with wires estimated from the placement
+# one mode of a saved stage: wires estimated from the placement, or from the global route, or
+# extracted from the detailed route
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "place"}]
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage ne "place"} {
+  set_propagated_clock [all_clocks]
+}
+switch $stage {
+  place - cts { estimate_parasitics -placement }
+  grt { estimate_parasitics -global_routing }
+  default { extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES) }
+}
 
 set mode $::env(REPORT_MODE)
 set out $::env(REPORT_DIR)
@@ -20,6 +32,7 @@ set flops 0
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
   if {![$master isBlock]} {
@@ -36,6 +49,13 @@ puts $summary "mode $mode"
 puts $summary [format "wns %.1f" [sta::worst_slack -max]]
 puts $summary [format "tns %.1f" [sta::total_negative_slack -max]]
 puts $summary [format "hold_wns %.1f" [sta::worst_slack -min]]
+foreach scene [sta::scenes] {
+  set name [$scene name]
+  puts $summary [format "wns_$name %.1f" [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
+  puts $summary [format "tns_$name %.1f" [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+  puts $summary [format "hold_wns_$name %.1f" [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  puts $summary [format "hold_tns_$name %.1f" [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+}
 puts $summary "cells $cells"
 puts $summary "flops $flops"
 puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]

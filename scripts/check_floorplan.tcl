@@ -9,7 +9,8 @@ set utilization_slack 0.05
 set bump_pitch 50.0
 set min_channel 5.0
 set max_channel 10.0
-set spine 50.0
+set min_spine 50.0
+set max_aspect 1.2
 set bank_channel 15.0
 set max_chain 2500
 set max_joined_chain 5000
@@ -93,8 +94,11 @@ if {$level eq "mme_part"} {
   set channel [expr {$pitch - $width}]
   result [expr {$channel >= $min_channel - 1e-6 && $channel <= $max_channel + 1e-6}] \
     [format "outline %.3f x %.3f um: width and a %.3f um channel make %.0f um" $width $height $channel $pitch]
-  result [expr {abs($height / $bump_pitch - round($height / $bump_pitch)) < 1e-6}] \
-    [format "height %.3f um and the %.0f um spine make whole bump pitches" $height $spine]
+  # any height fits the row pitch with a spine of 50 to 100 um, so only the shape is judged
+  set row_pitch [expr {ceil(($height + $min_spine) / $bump_pitch - 1e-6) * $bump_pitch}]
+  set aspect [expr {max($width / $height, $height / $width)}]
+  result [expr {$aspect <= $max_aspect + 1e-6}] \
+    [format "aspect %.2f, at most %.1f; the row pitch is %.0f um with a %.3f um spine" $aspect $max_aspect $row_pitch [expr {$row_pitch - $height}]]
   set used [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
   result [expr {abs($used - $utilization) <= $utilization_slack}] \
     [format "utilization %.1f%%, target %.0f%% within %.0f points" [expr {100 * $used}] [expr {100 * $utilization}] [expr {100 * $utilization_slack}]]
@@ -127,7 +131,7 @@ if {$level eq "mme_part"} {
   result [expr {![llength $problems] && [llength $macros] == 8}] \
     "8 partitions, north R0 and south MX, on the bump pitch[expr {[llength $problems] ? ": [join $problems {, }]" : ""}]"
   result [expr {$channel >= $min_channel - 1e-6 && $channel <= $max_channel + 1e-6}] [format "column pitch %.0f um, channels %.3f um" $pitch $channel]
-  result [expr {$spine_high - $spine_low >= $spine - 1e-6}] [format "spine %.3f to %.3f um, %.3f um high" $spine_low $spine_high [expr {$spine_high - $spine_low}]]
+  result [expr {$spine_high - $spine_low >= $min_spine - 1e-6}] [format "spine %.3f to %.3f um, %.3f um high" $spine_low $spine_high [expr {$spine_high - $spine_low}]]
 
   # all top logic in the spine
   set outside 0

@@ -7,10 +7,13 @@ export PLATFORM = asap7
 
 # every threshold voltage that synthesis may choose, RVT first for the taps and fillers
 export ASAP7_USE_VT = RVT LVT SLVT
-# the slow corner for every step
+# the slow corner for synthesis and the views; setup at the slow corner and hold at both in layout
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-export SDC_FILE = $(ROOT)/constraints/mme_part_func.sdc
+export SDC_FILE = $(ROOT)/constraints/mme_part_func_layout.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
@@ -20,3 +23,4 @@ export MAX_ROUTING_LAYER = M6
 
 include $(LEVEL_DIR)/floorplan.mk
 include $(LEVEL_DIR)/place.mk
+include $(LEVEL_DIR)/cts.mk

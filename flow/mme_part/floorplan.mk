@@ -4,6 +4,8 @@ export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X = 0.5
+# Rows stop 2 um short of the banks' sides, where some 140 pins a bank leave on M4. With 0.5 um the
+# global route overflowed by a track along those edges.
+export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl

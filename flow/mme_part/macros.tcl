@@ -43,3 +43,14 @@ dict for {bank inst} $banks {
   set y [expr {($bank % 4) < 2 ? $top : $bottom}]
   place_macro -macro_name [$inst getName] -location [list [lindex $columns $column] $y] -orientation $orientation
 }
+
+
+# The channels are left to the banks' pin escapes by soft blockages. The placer had filled them
+# with interpolator registers, whose nets crossed the inner bank columns, and global routing
+# overflowed on M6 over those columns. The row and fill registers then sit at the channels' mouths.
+foreach left {0 2} {
+  set x0 [ord::microns_to_dbu [expr {[lindex $columns $left] + $width}]]
+  set x1 [ord::microns_to_dbu [lindex $columns [expr {$left + 1}]]]
+  set blockage [odb::dbBlockage_create $block $x0 [ord::microns_to_dbu $bottom] $x1 [$core yMax]]
+  $blockage setSoft
+}

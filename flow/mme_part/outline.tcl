@@ -1,8 +1,13 @@
 set utilization 0.53
 set bump_pitch 50.0
-set min_channel 5.0
-set max_channel 10.0
+set channel 5.0
+set min_spine 50.0
+set max_aspect 1.2
 set margin 1.08
+
+# Taps and the setup repair at placement added 2.1% to the netlist's area in the trial layout.
+# The outline is sized for the placed area, so that the placed design is at the utilization.
+set placement_growth 1.02
 
 # area of the netlist, with the flops counted as the scan flops that replace them later
 set db [ord::get_db]
@@ -14,32 +19,31 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core_goal [expr {$area / $utilization}]
+set placed_area [expr {$area * $placement_growth}]
+set core_goal [expr {$placed_area / $utilization}]
 
-# The partitions sit on the bump pitch: a height plus the 50-um spine, and a width plus a channel of
-# 5 to 10 um, are whole pitches. Of the near-square outlines, those within a point of the best
-# utilization are kept, and the narrowest of them wins, because the spine's long wires run along
-# the cluster's width.
-set outlines {}
-for {set rows 1} {$rows <= 20} {incr rows} {
-  set height [expr {$rows * $bump_pitch}]
-  for {set columns 1} {$columns <= 20} {incr columns} {
-    set pitch [expr {$columns * $bump_pitch}]
-    set width [expr {round($core_goal / ($height - 2 * $margin)) + 2 * $margin}]
-    set width [expr {min(max($width, $pitch - $max_channel), $pitch - $min_channel)}]
-    set ratio [expr {$width / $height}]
-    if {$ratio < 0.67 || $ratio > 1.5} continue
-    set util [expr {$area / (($width - 2 * $margin) * ($height - 2 * $margin))}]
-    lappend outlines [list [expr {abs($util - $utilization)}] $width $height $util]
+# Partition origins lie on the bump pitch. The width and a 5-um channel make the column pitch, and
+# the height and the spine make the row pitch, with a spine of at least 50 um. The narrowest column
+# pitch that gives a near-square outline at the utilization is taken, and the spine takes what the
+# height leaves of the next whole row pitch.
+for {set pitch $bump_pitch} {1} {set pitch [expr {$pitch + $bump_pitch}]} {
+  set width [expr {$pitch - $channel}]
+  if {$width <= 2 * $margin} continue
+  set height [expr {ceil($core_goal / ($width - 2 * $margin) + 2 * $margin)}]
+  set aspect [expr {max($width / $height, $height / $width)}]
+  if {$aspect <= $max_aspect} break
+  if {$width > 2 * $height} {
+    utl::error FLW 30 "No column pitch gives an outline within an aspect of $max_aspect."
   }
 }
-set closest [lindex [lsort -real -index 0 $outlines] 0 0]
-set kept {}
-foreach outline $outlines {
-  if {[lindex $outline 0] <= $closest + 0.01} { lappend kept $outline }
-}
-lassign [lindex [lsort -real -index 1 $kept] 0] - width height util
+set row_pitch [expr {ceil(($height + $min_spine) / $bump_pitch) * $bump_pitch}]
+set spine [expr {$row_pitch - $height}]
+set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
 
 set ::env(DIE_AREA) [list 0 0 $width $height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
-puts [format "outline: cells and macros %.0f um2, die %.1f x %.1f um, %.1f%% of the core" $area $width $height [expr {100 * $util}]]
+puts [format "outline: netlist %.0f um2 with scan flops, %.0f um2 expected at placement" $area $placed_area]
+puts [format "outline: die %.1f x %.1f um, aspect %.2f, core %.0f um2 at %.1f%%" \
+  $width $height $aspect $core_area [expr {100 * $placed_area / $core_area}]]
+puts [format "outline: column pitch %.0f um with a %.1f um channel, row pitch %.0f um with a %.1f um spine" \
+  $pitch $channel $row_pitch $spine]

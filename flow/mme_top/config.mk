@@ -10,7 +10,9 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # the slow corner for every step
 export CORNER = WC
 
-export SDC_FILE = $(ROOT)/constraints/mme_top_func.sdc
+# scan enable is free in layout, so the flow has an SDC of its own
+export SDC_FILE = $(ROOT)/constraints/mme_top_func_layout.sdc
+export CONSTRAINTS_DIR = $(ROOT)/constraints
 
 # the partition by its abstract, written from its placed database
 PARTITION ?= $(ROOT)/build/mme_part/abstract
@@ -23,3 +25,5 @@ export MAX_ROUTING_LAYER = M7
 
 include $(LEVEL_DIR)/floorplan.mk
 include $(LEVEL_DIR)/place.mk
+include $(LEVEL_DIR)/cts.mk
+include $(LEVEL_DIR)/route.mk

@@ -1,10 +1,9 @@
 source [file join [file dirname [info script]] .. corridors.tcl]
+source [file join [file dirname [info script]] geometry.tcl]
 
-set spine 50.0
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
-set height [ord::dbu_to_microns [[[ord::get_db] findMaster mme_part] getHeight]]
 
 # M6 corridors across the whole cluster: those of both partition rows, which the channels continue,
 # and the spine's own
@@ -24,7 +23,7 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # the spine: rails on M1 and M2 and straps on M5 and M6, as in the partitions; M7 straps run over
-# the whole cluster on a pitch that divides the 150-um column pitch, and M8 and M9 carry the
+# the whole cluster on a pitch that divides the column pitch, and M8 and M9 carry the
 # supply from the bumps
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -33,7 +32,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.0 -offset 2.5
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 25.0 -offset 5.0
+# The bump columns stand at 25 um and every 50 um after. M9 runs in VSS and VDD pairs 10 um apart,
+# one pair centred under each column, so that both nets have a strap under every pad, and one
+# more pair between columns.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 25.0 -offset 20.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

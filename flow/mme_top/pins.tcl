@@ -1,13 +1,10 @@
 # Pins are on M4 at the ends of the spine: the reference fill at the west end, jobs, results, the
-# AHB port and the clocks at the east end. Chain 8q + k runs through u_part<q> and u_part<q+4>, so
-# chains 0 to 15 leave at the west end and the rest at the east end. rst_n gates the three ready
-# and valid outputs directly, and fill_ready has the least time left after its budget, so rst_n
-# enters at the west end beside it.
-set spine 50.0
+# AHB port and the clocks at the east end. Chain 8q + k leaves u_part<q+4> and takes top flops near
+# it, so chains 0 to 15 leave at the west end and the rest at the east end. rst_n only feeds the two
+# reset synchronizers, and enters beside fill_ready, whose port budget leaves it the least time.
+source [file join [file dirname [info script]] geometry.tcl]
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set die_width [ord::dbu_to_microns [$die dx]]
-set height [ord::dbu_to_microns [[[ord::get_db] findMaster mme_part] getHeight]]
+set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
 
 proc bus {name} {
   set bits {}
@@ -20,10 +17,10 @@ proc bus {name} {
 }
 
 # M4 tracks start at 0.012 um with a 0.048 um pitch; 2 um stay clear at each side of the spine
-set pitch 0.048
+set track_pitch 0.048
 set offset 0.012
-set first [expr {int(ceil(($height + 2.0 - $offset) / $pitch))}]
-set last [expr {int(floor(($height + $spine - 2.0 - $offset) / $pitch))}]
+set first [expr {int(ceil(($height + 2.0 - $offset) / $track_pitch))}]
+set last [expr {int(floor(($height + $spine - 2.0 - $offset) / $track_pitch))}]
 
 set west {}
 foreach name {fill_valid fill_last fill_part fill_list fill_col fill_row fill_data fill_ready rst_n} { lappend west {*}[bus $name] }
@@ -46,7 +43,7 @@ foreach side {west east} x [list 0 $die_width] {
   set step [expr {double($last - $first) / max(1, [llength $names] - 1)}]
   set slot 0
   foreach name $names {
-    set y [expr {$offset + ($first + round($slot * $step)) * $pitch}]
+    set y [expr {$offset + ($first + round($slot * $step)) * $track_pitch}]
     place_pin -pin_name $name -layer M4 -location [list $x $y] -force_to_die_boundary
     incr slot
   }

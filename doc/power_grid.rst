@@ -1,0 +1,67 @@
+Power grid and bumps
+====================
+
+The cluster takes its supply from a bump array over the whole die, on a 50-um
+pitch. The top's grid carries it from the bumps down to its own cells in the
+spine and to the M6 straps of the eight partitions, whose grid is the same in
+every placement.
+
+Grid
+----
+
+The top's grid is drawn by ``flow/mme_top/pdn.tcl``. The rails and the M5
+and M6 straps serve the spine only, and the M7 straps run over the whole die,
+where they cross the partitions' M6 straps and join them by vias. M8 and M9
+carry nothing but the supply.
+
+=====  =========  ===========  =========  ==============================================
+layer  direction  width (um)   pitch      use
+=====  =========  ===========  =========  ==============================================
+M1     x          0.018        row        cell rails in the spine
+M2     x          0.018        row        rails over M1
+M5     y          0.12         5.4 um     spine straps, as in the partitions
+M6     x          0.288        5.4 um     spine straps, outside the M6 corridors
+M7     y          0.544        10 um      whole die; the pitch divides the column pitch
+M8     x          1.6          25 um      whole die
+M9     y          1.6          25 um      whole die, a VSS and VDD pair under each bump column
+=====  =========  ===========  =========  ==============================================
+
+A third of the M6 tracks is kept free across the whole die in east-west
+corridors for the encoder's buses, three in each partition row and three in
+the spine, each symmetric about the middle of its row. Neither the top's grid
+nor its signal wires enter them.
+
+Bump array
+----------
+
+Bumps stand on a 50-um grid. Columns are at x = 25 um + 50 um k, and rows
+alternate between VDD and VSS, so each net has a bump every 50 um in x and
+every 100 um in y. A VDD row runs along the middle of the spine, and the rows
+are therefore symmetric about it. The south row of partitions is mirrored
+(MX), so that it sees the same bumps, at the same places relative to its own
+grid, as the north row.
+
+The M9 straps come in pairs 10 um apart, VSS at x = 20 um + 25 um k and VDD
+10 um east of it, so that one strap of each net lies under every 16-um pad.
+Each bump is modeled for the drop analysis as four points on the M9 strap of
+its own net under its pad, 4 um apart along the strap.
+
+With the 195 x 170 um partition and the 80-um spine the die is 800 x 420 um,
+and the array holds 80 VDD bumps in five rows (y = 10, 110, 210, 310 and
+410 um) and 64 VSS bumps in four rows (y = 60, 160, 260 and 360 um), sixteen
+to a row.
+
+``make bumps LEVEL=mme_top`` reads the final DEF and writes the full table of
+bumps and the straps under each pad (``build/mme_top/reports/bump_plan.txt``),
+and the source points that ``signoff/mme_top.toml`` gives the drop analysis
+(``bump_sources.toml`` beside it). It stops with an error on a pad that has no
+M9 strap of its net under it.
+
+Drop budget
+-----------
+
+The static drop of each rail is held to 3% of VDD at 1.25 times the peak
+workload's power. The partition takes 1.25% and the top 1.75%. The sign-off
+command measures the drop at the workload's own power, so the top's limit is
+1.4% and the partition's 1.0%. The partition's run is fed where the top's M7
+straps land on its M6 straps.

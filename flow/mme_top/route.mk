@@ -1,0 +1,10 @@
+# timing repair on the routed database
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/eco.tcl
+
+# the router's own drop analysis stops on M8 and M9, which have no resistance in the platform, so
+# the drop is left to sign-off
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# the routed partition's layout, merged into the top's GDS
+export ADDITIONAL_GDS = $(ROOT)/build/mme_part/final/mme_part.gds

@@ -1,0 +1,29 @@
+Runs
+====
+
+Every run that decided something has a record of its own in this folder.
+Slack is in ps, at the slow corner for setup and with the hold figure of
+the stage (ideal clocks before the clock tree). Area is that of the cells,
+taps and macros in um2, and utilization is that area over the core. A
+commit followed by + is the working tree on that commit.
+
+=====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
+run                    commit    level     stage       WNS     TNS    hold    overflow  DRC  area     utilization
+=====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
+trial_synthesis        61e8720   mme_part  synthesis   +1      0      --      --        --   15,285   --
+place_outline (trial)  a1b6bad   mme_part  placement   +18.9   0      +20.8   --        --   17,136   60.7%
+place_outline          a1b6bad+  mme_part  placement   +17.9   0      +19.2   --        --   17,153   53.1%
+top_place_outline 1    a1b6bad+  mme_top   placement   -87.6   -928   +29.6   --        --   269,539  80.2%
+top_place_outline 2    a1b6bad+  mme_top   placement   +54.5   0      +24.1   --        --   269,551  80.2%
+clock_tree (first)     a1b6bad+  mme_part  clock tree  +2.3    0      +9.3    --        --   18,099   56.0%
+clock_tree (second)    a1b6bad+  mme_part  clock tree  -0.2    -0.2   +9.9    --        --   18,422   57.0%
+global_route (0.5)     a1b6bad+  mme_part  global rt.  +9.2    0      +10.1   33        --   18,556   57.4%
+clock_tree (third)     a1b6bad+  mme_part  clock tree  +2.5    0      +10.0   --        --   18,156   56.2%
+global_route (2 um)    a1b6bad+  mme_part  global rt.  +10.3   0      +10.1   23        --   18,313   56.6%
+global_route (soft)    a1b6bad+  mme_part  global rt.  +10.4   0      +10.0   5         --   18,360   56.8%
+route                  a1b6bad+  mme_part  det. route  +17.1   0      +3.9    5         0    18,360   56.8%
+top_route 1 (tree)     a1b6bad+  mme_top   clock tree  -43.3   -75    +10.0   --        --   --       --
+top_route 1            a1b6bad+  mme_top   det. route  -1.0    -1     +11.0   0         0    270,185  80.4%
+top_route 2            a1b6bad+  mme_top   det. route  +10.0   0      +11.0   0         0    270,185  80.4%
+signoff_partition      a1b6bad+  mme_part  sign-off    +26.7   0      +2.3    --        0    18,360   56.8%
+=====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
