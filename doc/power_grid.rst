@@ -22,8 +22,8 @@ M2     x          0.018        row        rails over M1
 M5     y          0.12         5.4 um     spine straps, as in the partitions
 M6     x          0.288        5.4 um     spine straps, outside the M6 corridors
 M7     y          0.544        10 um      whole die; the pitch divides the column pitch
-M8     x          1.6          25 um      whole die
-M9     y          1.6          25 um      whole die, a VSS and VDD pair under each bump column
+M8     x          2.0          6 um       whole die, a VDD and a VSS strap in each pitch
+M9     y          2.0          6 um       whole die, a VDD and a VSS strap in each pitch
 =====  =========  ===========  =========  ==============================================
 
 A third of the M6 tracks is kept free across the whole die in east-west
@@ -41,10 +41,11 @@ are therefore symmetric about it. The south row of partitions is mirrored
 (MX), so that it sees the same bumps, at the same places relative to its own
 grid, as the north row.
 
-The M9 straps come in pairs 10 um apart, VSS at x = 20 um + 25 um k and VDD
-10 um east of it, so that one strap of each net lies under every 16-um pad.
-Each bump is modeled for the drop analysis as four points on the M9 strap of
-its own net under its pad, 4 um apart along the strap.
+M8 and M9 straps are 2 um wide, the widest that the rules allow, with the
+1-um spacing that this width needs, so that two thirds of both layers carry
+the supply. Every 16-um pad then covers two or three M9 straps of each net.
+Each bump is modeled for the drop analysis as four points, 4 um apart, on
+each M9 strap of its own net under its pad.
 
 With the 195 x 170 um partition and the 80-um spine the die is 800 x 420 um,
 and the array holds 80 VDD bumps in five rows (y = 10, 110, 210, 310 and

@@ -31,11 +31,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 25.0 -offset 5.0
-# The bump columns stand at 25 um and every 50 um after. M9 runs in VSS and VDD pairs 10 um apart,
-# one pair centred under each column, so that both nets have a strap under every pad, and one
-# more pair between columns.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 25.0 -offset 20.0
+# M8 and M9 are the widest straps the rules allow (2 um) at their spacing, in VDD and VSS pairs on a
+# 6-um pitch, so that two thirds of both layers carry the supply. Straps 1.6 um wide on a 25-um
+# pitch dropped over 4% of the supply on each rail. Every 16-um bump pad then covers at least two
+# M9 straps of each net.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
