@@ -140,6 +140,16 @@ picture: $(RESULTS)/3_place.def
 	PICTURE_LEFS="$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PICTURE_LEFS_$(LEVEL))" \
 	openroad -exit -no_splash flow/picture.tcl
 
+# model checking of the window protocol, outside CI (needs rumur)
+.PHONY: model readme-picture
+model:
+	sh model/murphi/run.sh
+
+# the README's picture of the placed partition, committed with this rule as its generator
+readme-picture: picture
+	mkdir -p doc/images
+	convert $(REPORTS)/place.png -resize 480x doc/images/$(LEVEL)_placed.png
+
 # the placed design in both modes: no unconstrained endpoint, no constraint that matches nothing,
 # and every supply pin on its grid
 check-placed: $(RESULTS)/3_place.def

@@ -47,9 +47,13 @@ The AHB-Lite port has ``ahb_hsel``, ``ahb_haddr`` (32), ``ahb_htrans`` (2),
 ``ahb_hresp`` and ``ahb_hrdata`` (32) as outputs. ``ahb_hburst`` and
 ``ahb_hprot`` are not used.
 
-Scan chains 0 to 31 each pass through two partitions, 32 holds the top's
-``clk`` registers and 33 its ``hclk`` registers. In the RTL ``scan_out`` is
-driven low. The chains are stitched after synthesis.
+Scan chain 8q + k (q from 0 to 3, k from 0 to 7) passes chain k of
+``u_part``\ q, then chain k of ``u_part``\ q+4 across the spine, then about 160
+of the top's ``clk`` registers, for at most 4,893 flops. Chain 32 holds the
+other 2,500 ``clk`` registers of the top and chain 33 its 52 ``hclk``
+registers. The partition chains are 2,360 to 2,365 flops long. Chains that
+pass an odd number of inverting scan flops leave inverted. In the RTL
+``scan_out`` is driven low, and the chains are stitched after synthesis.
 
 Job packet
 ----------

@@ -336,8 +336,9 @@ AHB ports at the east end.
 
 In each partition the two 2x2 bank clusters sit in the north-west (list 0)
 and north-east (list 1) corners. In each cluster two banks face east (MY)
-and two west (R0) across a 15-um channel, which holds the row registers and
-the fill write register next to the banks' pins. The interpolator lies
+and two west (R0) across a 15-um channel. The channel is kept for the
+banks' pin wiring by soft blockages, and the row registers and the fill write
+register sit at its mouths, next to the banks' pins. The interpolator lies
 between the clusters, and the SATD, cost, job, merge list and result units in
 the southern band next to the pins. All pins are on the south edge on M5.
 
@@ -393,10 +394,11 @@ Each domain also sees the other's reset state through a synchronizer. The
 reset synchronizer is bypassed by ``test_mode``.
 
 Every flop is a scan flop and no flop has an asynchronous reset. A partition
-has 8 chains of about 1,500 flops, each on ``clk``. The top joins a chain of a
-north partition with the same chain of the partition facing it across the
-spine, which gives 32 chains of about 3,000 flops, and adds one chain for its
-``clk`` registers and one for its ``hclk`` registers. Clock gates are ICG
+has 8 chains of at most 2,365 flops, each on ``clk``. The top joins a chain of
+a north partition with the same chain of the partition facing it across the
+spine and about 160 of its own ``clk`` registers, which gives 32 chains of at
+most 4,893 flops, and adds one chain for the rest of its ``clk`` registers
+(2,500) and one for its ``hclk`` registers. Clock gates are ICG
 cells behind a wrapper module with their test enable on ``scan_en``.
 ``clk``, ``scan_en`` and ``test_mode`` are not registered at the partition's
 pins, because a registered scan enable would itself be a scan flop.
