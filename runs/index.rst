@@ -28,4 +28,5 @@ top_route 2            a1b6bad+  mme_top   det. route  +10.0   0      +11.0   0 
 signoff_partition      a1b6bad+  mme_part  sign-off    +26.7   0      +2.3    --        0    18,360   56.8%
 top_signoff            0a22523   mme_top   sign-off    met     0      met     --        --   270,185  80.4%
 top_signoff (grid)     0a22523+  mme_top   det. route  -35.4   -354   -4.0    0         0    270,397  80.5%
+signoff_partition_2    2b4048b   mme_part  sign-off    +26.7   0      +2.3    --        0    18,360   56.8%
 =====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
