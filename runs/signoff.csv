@@ -1,0 +1,16 @@
+name,figure,value
+mme_part,bench_cluster_cycles,112
+mme_part,bench_lanes,8
+mme_part,bench_region_cycles,993
+mme_part,cell_area_um2,12622.9
+mme_part,core_area_um2,32332.5
+mme_part,die_area_um2,33150
+mme_part,excepted_endpoints,0
+mme_part,exceptions,4
+mme_part,hold_slack_ns,0.002315
+mme_part,period_ns,0.943
+mme_part,power_mw,40.5815
+mme_part,setup_slack_ns,0.026704
+mme_part,synth_cells,59616
+mme_part,timed_endpoints,77262
+mme_part,wire_length_um,480231
