@@ -49,8 +49,10 @@ SYNTH_LEAK_PRICE = 0.04
 
 FLOORPLAN_SCRIPTS = $(wildcard flow/$(LEVEL)/outline.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/macros.tcl \
   flow/$(LEVEL)/partitions.tcl flow/$(LEVEL)/pdn.tcl) flow/scan_swap.tcl flow/corridors.tcl
-PLACE_SCRIPTS = flow/$(LEVEL)/scan_stitch.tcl flow/scan_chains.tcl flow/repair_placed.tcl
+PLACE_SCRIPTS = flow/$(LEVEL)/scan_stitch.tcl flow/scan_chains.tcl flow/repair_placed.tcl \
+  $(wildcard flow/$(LEVEL)/repair_placed.tcl)
 CTS_SCRIPTS = $(wildcard flow/$(LEVEL)/before_tree.tcl flow/$(LEVEL)/after_tree.tcl)
+ROUTE_SCRIPTS = $(wildcard flow/$(LEVEL)/route.mk flow/$(LEVEL)/eco.tcl)
 
 ifeq ($(LEVEL),mme_part)
 SYNTH_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -104,7 +106,7 @@ $(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
 	$(call stamp,$(STAMPS)/cts.sha,)
 
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
-	$(call stamp,$(STAMPS)/grt.sha,)
+	$(call stamp,$(STAMPS)/grt.sha $(ROUTE_SCRIPTS),)
 
 $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 	$(call stamp,$(STAMPS)/route.sha,)
@@ -114,8 +116,9 @@ ABSTRACT_CORNERS = BC TC WC
 $(STAMPS)/abstract.sha: $(STAMPS)/final.sha FORCE
 	$(call stamp,$(STAMPS)/final.sha flow/abstract.tcl flow/corridors.tcl $(SDC_LAYOUT),$(ABSTRACT_CORNERS))
 
+# the top reads the partition's views, and its placed DEF for the length of the joined scan chains
 partition-views:
-	$(MAKE) abstract LEVEL=mme_part
+	$(MAKE) place abstract LEVEL=mme_part
 
 check-floorplan: $(RESULTS)/3_place.def
 	LEVEL=$(LEVEL) DEF=$(RESULTS)/3_place.def PARTITION_LEF=$(BUILD)/mme_part/abstract/mme_part.lef \

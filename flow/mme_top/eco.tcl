@@ -1,3 +1,5 @@
+# Timing repair on the routed database, a scripted stage of its own.
+#
 # Hold is repaired at global route on estimated wires, and the extracted ones differ by some tens of
 # picoseconds along the spine. The routed database is therefore repaired again on extracted
 # parasitics at both corners, and the changed nets are routed again. The SDC is read once the
@@ -7,5 +9,29 @@ set ::clock_tree_built 1
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 read_sdc $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+# The fill spine's two clock gates sit near the root of the tree, so their clock pins see the clock
+# about 250 ps before the mean arrival at the slow corner, while their enables come from the fill
+# inputs, whose budget counts from that mean. Their gating checks missed setup by 41 and 16 ps,
+# and the head and skid registers behind them missed by up to 11 ps on the same inputs. The
+# registers that these registers feed had 95 ps or more to spare, so each gate's clock is delayed
+# here by buffers at its clock pin: two for the head gate and one for the skid gate. The repair
+# below then pads the hold paths that this shortens.
+follow_edits
+foreach {gate count} {u_fill.u_head_gate.u_icg 2 u_fill.u_skid_gate.u_icg 1} {
+  set inst [[ord::get_db_block] findInst $gate]
+  if {$inst eq "NULL"} { utl::error FLW 90 "Clock gate $gate is not in the design." }
+  lassign [$inst getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $gate/CLK] -location $location \
+      -buffer_name gate_delay -net_name gate_delay_clk
+  }
+}
+utl::info FLW 91 "Clock gates delayed: [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]"
 
 repair_routed_timing -setup_margin 10 -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES) -exact]
+report_worst_slack -max
+report_worst_slack -min
