@@ -3,6 +3,9 @@
 
 .PHONY: check-flat-timing check-clock-tree check-scan-shift check-reset-x
 
+# the machine's lock for heavy runs; CHECK_LOCK= runs a check beside a sign-off run where memory allows
+CHECK_LOCK ?= flock /tmp/mme-signoff.lock
+
 # stops before the lock is taken when a layout or its parasitics are missing
 check_inputs = missing=0; for file in $(1); do [ -r $$file ] || { echo "missing $$file"; missing=1; }; done; exit $$missing
 
@@ -26,10 +29,10 @@ check-flat-timing: $(CHECK_SEQ_FILES) $(CHECK_ESTIMATES)
 	  MODE=$$mode CORNER=$$corner PARASITICS=$(CHECK_PARASITICS) REPORT_DIR=$(CHECKS)/flat SEQ_LIBS=$(CHECK_SEQ_LIBS) \
 	  TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) \
 	  TOP_SPEF=$(call check_spef,mme_top,$$corner) PART_SPEF=$(call check_spef,mme_part,$$corner) \
-	  flock /tmp/mme-signoff.lock laypnr -exit scripts/flat_timing.tcl > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1 \
+	  $(CHECK_LOCK) laypnr -exit scripts/flat_timing.tcl > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1 \
 	    || { grep -E '^flat_timing|ERROR' $(CHECKS)/flat/$${mode}_$$corner.log | tail -5; }; \
 	done; done
-	@$(if $(filter estimate,$(CHECK_PARASITICS)),echo "ESTIMATE: placed layouts with wire estimates and ideal clocks, not for sign-off")
+	@$(if $(filter estimate,$(CHECK_PARASITICS)),echo "ESTIMATE: placed layouts with wire estimates and ideal clocks; not for sign-off")
 	@printf '%-6s %-3s %9s %11s %9s %11s %6s  %s\n' mode corner "WNS ps" "TNS ps" "hold ps" "hold TNS" "no RC" result
 	@status=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 	  if [ -s $(CHECKS)/flat/$${mode}_$$corner.result ]; then cat $(CHECKS)/flat/$${mode}_$$corner.result; \
@@ -44,7 +47,7 @@ check-clock-tree: $(CHECK_SEQ_FILES) $(CHECK_ESTIMATES)
 	@$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(call check_spef,mme_top,SS) $(call check_spef,mme_part,SS))
 	@CORNER=SS SEQ_LIBS=$(CHECK_SEQ_LIBS) TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) \
 	TOP_SPEF=$(call check_spef,mme_top,SS) PART_SPEF=$(call check_spef,mme_part,SS) PARASITICS=$(CHECK_PARASITICS) \
-	flock /tmp/mme-signoff.lock laypnr -exit scripts/clock_tree.tcl > $(CHECKS)/clocks/clock_tree.log 2>&1; \
+	$(CHECK_LOCK) laypnr -exit scripts/clock_tree.tcl > $(CHECKS)/clocks/clock_tree.log 2>&1; \
 	status=$$?; sed -n '/^clock /,$$p' $(CHECKS)/clocks/clock_tree.log; grep '^clock_tree:' $(CHECKS)/clocks/clock_tree.log; \
 	exit $$status
 
