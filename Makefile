@@ -143,6 +143,21 @@ picture: $(RESULTS)/3_place.def
 	PICTURE_LEFS="$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PICTURE_LEFS_$(LEVEL))" \
 	openroad -exit -no_splash flow/picture.tcl
 
+# a picture of the routed layout, and the README's pictures of both routed levels, committed with
+# this rule as their generator
+picture-routed: $(FINAL)/$(LEVEL).def
+	PICTURE_DEF=$< PICTURE_PNG=$(REPORTS)/routed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_LEFS="$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PICTURE_LEFS_$(LEVEL))" \
+	openroad -exit -no_splash flow/picture.tcl
+
+.PHONY: picture-routed routed-pictures
+routed-pictures:
+	$(MAKE) picture-routed LEVEL=mme_part
+	$(MAKE) picture-routed LEVEL=mme_top
+	mkdir -p doc/images
+	convert $(BUILD)/mme_part/reports/routed.png -resize 640x doc/images/mme_part_routed.png
+	convert $(BUILD)/mme_top/reports/routed.png -resize 900x doc/images/mme_top_routed.png
+
 # model checking of the window protocol, outside CI (needs rumur)
 .PHONY: model readme-picture
 model:

@@ -7,15 +7,17 @@ set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "pla
 if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(REPORT_SDC)
+# the wires first: behind a tree, the SDC's port budgets count from the registers' mean clock
+# arrival, which the wires move
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$stage ne "place"} {
-  set_propagated_clock [all_clocks]
-}
 switch $stage {
   place - cts { estimate_parasitics -placement }
   grt { estimate_parasitics -global_routing }
   default { extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES) }
+}
+read_sdc $::env(REPORT_SDC)
+if {$stage ne "place"} {
+  set_propagated_clock [all_clocks]
 }
 
 set mode $::env(REPORT_MODE)

@@ -20,7 +20,8 @@ foreach name {TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF} {
 # disable that arc, which would leave every gated register untimed in shift.
 foreach family {INVBUF SIMPLE AO OA} {
   foreach vt {RVT LVT SLVT} {
-    set lib [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*.lib*]
+    # the releases that the flow and sign-off read; the fast corner also ships a later SIMPLE set
+    set lib [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_{211120,220122}.lib*]
     if {[llength $lib] != 1} { give_up "no single $family $vt library at $corner" }
     read_liberty $lib
   }
