@@ -21,6 +21,7 @@
     "rtl/mme_result_tx.sv",
     "rtl/mme_part.sv",
     "rtl/mme_sync.sv",
+    "rtl/mme_test_pass.sv",
     "rtl/mme_reset_sync.sv",
     "rtl/mme_fifo.sv",
     "rtl/mme_dispatch.sv",

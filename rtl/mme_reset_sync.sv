@@ -15,6 +15,16 @@ module mme_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // test mode bypasses the synchronizer. The raw reset passes a gate of its own, whose output is
+  // constant with test mode low; folded into the reset logic, it stayed on the reset tree's paths.
+  logic bypass;
+
+  mme_test_pass u_bypass (
+    .test_mode (test_mode),
+    .in        (rst_n_in),
+    .out       (bypass)
+  );
+
+  assign rst_n_out = bypass | (stage2 & !test_mode);
 
 endmodule

@@ -26,4 +26,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   incr kept
 }
 utl::info FLW 81 "$added ports buffered, $kept port nets kept with their buffers."
+
+# The reset synchronizers' test bypass gates stay as synthesis left them: with test mode low their
+# outputs are constant, which ends the raw reset there. Rebuilt into the reset logic, they would
+# put the raw reset back on the reset tree's paths.
+set bypass 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *u_bypass* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr bypass
+  }
+}
+if {!$bypass} { utl::error FLW 82 "No test bypass gate of the reset synchronizers was found." }
+utl::info FLW 83 "$bypass test bypass gates kept."
 source [file join [file dirname [info script]] .. repair_placed.tcl]
