@@ -21,7 +21,7 @@ M1     x          0.018        row        cell rails in the spine
 M2     x          0.018        row        rails over M1
 M5     y          0.12         5.4 um     spine straps, as in the partitions
 M6     x          0.288        5.4 um     spine straps, outside the M6 corridors
-M7     y          0.544        10 um      whole die; the pitch divides the column pitch
+M7     y          0.544        5 um       whole die; the pitch divides the column pitch
 M8     x          2.0          6 um       whole die, a VDD and a VSS strap in each pitch
 M9     y          2.0          6 um       whole die, a VDD and a VSS strap in each pitch
 =====  =========  ===========  =========  ==============================================
@@ -66,3 +66,23 @@ workload's power. The partition takes 1.25% and the top 1.75%. The sign-off
 command measures the drop at the workload's own power, so the top's limit is
 1.4% and the partition's 1.0%. The partition's run is fed where the top's M7
 straps land on its M6 straps.
+
+Measured drop
+-------------
+
+Each figure names the sign-off run that made it (``runs/``).
+
+=====================================  ==============  ==============  =======================
+layout                                 VDD             VSS             run
+=====================================  ==============  ==============  =======================
+M8, M9 1.6 um on 25 um; M7 on 10 um    4.29%           4.67%           top_signoff
+M8, M9 2 um on 6 um; M7 on 10 um       1.30%           2.25%           top_route_3, top_signoff_2
+M8, M9 2 um on 6 um; M7 on 5 um        1.62%           1.17%           top_signoff_3
+partition alone                        0.89% (both rails at most)      signoff_partition
+=====================================  ==============  ==============  =======================
+
+In every layout the worst node of each rail is the point where the analysis
+takes a partition's current, near the partition's middle, while the top's
+own cells see at most 0.55%. The partitions' M6 straps are fed only where M7
+crosses them; M7 on half the pitch brought VSS under the limit but moved VDD
+from 1.30% to 1.62%, which is not yet explained. VDD stays open.

@@ -5,7 +5,9 @@ Every run that decided something has a record of its own in this folder.
 Slack is in ps, at the slow corner for setup and with the hold figure of
 the stage (ideal clocks before the clock tree). Area is that of the cells,
 taps and macros in um2, and utilization is that area over the core. A
-commit followed by + is the working tree on that commit.
+commit followed by + is the working tree on that commit. In the DRC
+column, yes marks markers of rules that sign-off judges; a run stopped
+before its verdict says so in its record.
 
 =====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
 run                    commit    level     stage       WNS     TNS    hold    overflow  DRC  area     utilization
@@ -29,4 +31,11 @@ signoff_partition      a1b6bad+  mme_part  sign-off    +26.7   0      +2.3    --
 top_signoff            0a22523   mme_top   sign-off    met     0      met     --        --   270,185  80.4%
 top_signoff (grid)     0a22523+  mme_top   det. route  -35.4   -354   -4.0    0         0    270,397  80.5%
 signoff_partition_2    2b4048b   mme_part  sign-off    +26.7   0      +2.3    --        0    18,360   56.8%
+signoff_partition_3    0dfebf4   mme_part  sign-off    +26.7   0      +2.3    --        0    18,360   56.8%
+top_route_3 (2 gates)  cd1a730   mme_top   timing      +0.1    0      -5.7    --        --   --       --
+top_route_3 (1 gate)   6349bea   mme_top   timing      -11.5   -11    -1.0    --        --   --       --
+top_signoff_2          6349bea   mme_top   sign-off    -11.5   -11    -1.0    --        yes  --       --
+signoff_partition_4    69f6f41   mme_part  sign-off    +26.7   0      +2.3    --        0    18,360   56.8%
+top_route_4            69f6f41+  mme_top   timing      -7.0    -7     met     --        --   --       --
+top_signoff_3          e5bd3b7   mme_top   sign-off    -7.0    -7     met     --        --   --       --
 =====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
