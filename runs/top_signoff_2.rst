@@ -30,11 +30,10 @@ the structure check with the unread AHB inputs listed.
 DRC
 ---
 
-The deck runs on 688 windows of 10 um, a fifth of the die, drawn where the
-top's own cells stand (the spine and its edges). After 307 windows the
-windows' own reports held markers of rules that stock blocks do not break,
-so the run could only have ended SIGNOFF FAIL: the pending list is read
-when a run starts. The run was stopped there to free the machine for the
+The deck runs on 688 of the die's 3,440 windows of 10 um. After 307
+windows the windows' own reports held markers of rules that stock blocks do
+not break, and the run was taken to end SIGNOFF FAIL, since the pending list
+is read when a run starts. The run was stopped there to free the machine for the
 next layout. Markers in those 307 windows (stock rules are those that the
 sign-off command notes and does not judge)::
 
@@ -51,7 +50,12 @@ sign-off command notes and does not judge)::
            M4.S.3/4/5, M5.S.5, GATE.S.1, V0.S.1
 
 The counts were read from the windows' reports by a short script, not by
-the sign-off command, which judges at the end of the check. The partition's
+the sign-off command, which judges at the end of the check. They overstate
+the failures: the sign-off command keeps only markers that touch their own
+window, while each window's GDS holds a margin around it, so shapes cut at
+the margin's edge (gate cuts without their gate, narrow wire ends) show as
+markers in the raw reports. The fourth whole run judged no rule at all on
+the fourth layout (``top_signoff_4``). The partition's
 own DRC passes, so these markers come from the top's own cells, routing and
 grid. ``levels``, ``record``, ``goals`` and ``faults`` were not reached.
 
