@@ -391,7 +391,10 @@ the SRAM's typical-only view.
 at each partition's pin, where it is a synchronous reset. ``hresetn`` is
 released on ``hclk`` by AHB-Lite and is used directly as a synchronous reset.
 Each domain also sees the other's reset state through a synchronizer. The
-reset synchronizer is bypassed by ``test_mode``.
+reset synchronizer is bypassed by ``test_mode``: the raw reset passes an AND
+gate with ``test_mode`` that synthesis and layout keep as it is, so that
+with ``test_mode`` low its output is constant and the raw reset reaches only
+the synchronizers' first stages.
 
 Every flop is a scan flop and no flop has an asynchronous reset. A partition
 has 8 chains of at most 2,365 flops, each on ``clk``. The top joins a chain of
