@@ -38,4 +38,6 @@ top_signoff_2          6349bea   mme_top   sign-off    -11.5   -11    -1.0    --
 signoff_partition_4    69f6f41   mme_part  sign-off    +26.7   0      +2.3    --        0    18,360   56.8%
 top_route_4            69f6f41+  mme_top   timing      -7.0    -7     met     --        --   --       --
 top_signoff_3          e5bd3b7   mme_top   sign-off    -7.0    -7     met     --        --   --       --
+top_signoff_4          e5bd3b7   mme_top   sign-off    -7.0    -7     +1.9    --        0    4,886    --
+top_signoff_5          c6fc1ee   mme_top   sign-off    -7.0    -7     +1.9    --        0    4,886    --
 =====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
