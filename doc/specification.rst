@@ -311,6 +311,13 @@ The rates above are for steady state, and a row start costs its partition
 Floorplan
 ---------
 
+The requirements estimate 30,000 cells a partition. The trial netlist has
+59,624 at 8 lanes, and 51,159 at 4 lanes, because the region's line buffers
+and the reference cache, not the lane count, set the size
+(``runs/trial_synthesis.rst``). The planned size is therefore 60,000 cells a
+partition, with a ceiling of 120,000, and both outlines below are fixed from
+the RTL freeze.
+
 The outline follows from the trial netlist. A partition holds about 11,500
 um2 of cells once its flops are scan flops, and 5,618 um2 of SRAM (eight
 banks of 16.72 x 42 um). At 53% utilization, cells, taps and macros over the
@@ -326,7 +333,7 @@ item                 size
 partition outline    195 x 170 um (aspect 1.15), 53.1% utilization
 column pitch         200 um, 5-um channels
 row pitch            250 um, 80-um spine
-top die              800 x 420 um
+top die              800 x 420.12 um (whole rows)
 ===================  ==============================================
 
 The north row (``u_part0`` to ``u_part3``, R0) and the south row
