@@ -4,10 +4,14 @@
 
 LEVEL ?= mme_part
 BUILD ?= build
-NUM_CORES ?= 6
+# threads of the layout steps, pinned for each level, since a layout repeats exactly only at a
+# fixed count
+NUM_CORES_mme_part = 6
+NUM_CORES_mme_top = 8
+NUM_CORES ?= $(NUM_CORES_$(LEVEL))
 LEVELS = mme_part mme_top
 STAGES = synth floorplan place abstract check-floorplan check-placed equivalence early picture \
-  cts grt route final views signoff
+  cts grt route final views signoff-level
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LEVEL_BUILD = $(BUILD)/$(LEVEL)
@@ -52,7 +56,7 @@ FLOORPLAN_SCRIPTS = $(wildcard flow/$(LEVEL)/outline.tcl flow/$(LEVEL)/pins.tcl 
 PLACE_SCRIPTS = flow/$(LEVEL)/scan_stitch.tcl flow/scan_chains.tcl flow/repair_placed.tcl \
   $(wildcard flow/$(LEVEL)/repair_placed.tcl)
 CTS_SCRIPTS = $(wildcard flow/$(LEVEL)/before_tree.tcl flow/$(LEVEL)/after_tree.tcl)
-ROUTE_SCRIPTS = $(wildcard flow/$(LEVEL)/route.mk flow/$(LEVEL)/eco.tcl)
+ROUTE_SCRIPTS = $(wildcard flow/$(LEVEL)/route.mk) $(if $(filter mme_top,$(LEVEL)),tools/eco_routed.tcl)
 
 ifeq ($(LEVEL),mme_part)
 SYNTH_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -61,7 +65,8 @@ SYNTH_BLACKBOXES =
 PARTITION_VIEWS =
 else
 SYNTH_BLACKBOXES = mme_part
-PARTITION_VIEWS = $(BUILD)/mme_part/abstract/mme_part.lef $(BUILD)/mme_part/abstract/mme_part_WC.lib
+PARTITION_VIEWS = $(BUILD)/mme_part/abstract/mme_part.lef $(BUILD)/mme_part/abstract/mme_part_WC.lib \
+  $(BUILD)/mme_part/abstract/mme_part_insertion_WC.tcl
 endif
 
 .PHONY: bumps $(STAGES) ci-flow partition-views FORCE $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
@@ -184,10 +189,15 @@ $(SRAM_VIEW): scripts/sram_view.tcl
 
 early: $(SRAM_VIEW)
 
-# the whole sign-off of the level's final layout, one heavy run on the machine at a time
-SIGNOFF_CORES ?= 8
-signoff: $(FINAL)/$(LEVEL).def $(SRAM_VIEW)
+# the whole sign-off of one level's final layout, one heavy run on the machine at a time
+SIGNOFF_CORES ?= 14
+.PHONY: signoff-level
+signoff-level: $(FINAL)/$(LEVEL).def $(SRAM_VIEW)
 	flock /tmp/mme-signoff.lock signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(LEVEL)
+
+# both levels to GDS, their sign-off runs, partition first, and the project's own checks
+signoff:
+	BUILD=$(BUILD) scripts/signoff_all.sh
 
 # continuous integration, with its independent parts side by side under make -j
 CI = $(BUILD)/ci
@@ -226,3 +236,4 @@ ci-early-mme_top: $(SRAM_VIEW)
 include tools/tools.mk
 include scripts/checks.mk
 include tools/checks_tools.mk
+include tools/handoff.mk

@@ -15,6 +15,15 @@ file mkdir $out
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $out/$::env(DESIGN_NAME)_$::env(CORNER).lib
 
+# The registers' mean clock arrival from the clock port, which the top's tree adds to the arrival
+# at each instance's clock pin so that the partitions' registers and its own share one mean.
+set insertion [mean_clock_arrival clk]
+if {$insertion <= 0} { utl::error FLW 72 "No mean clock arrival at the registers." }
+set handle [open $out/$::env(DESIGN_NAME)_insertion_$::env(CORNER).tcl w]
+puts $handle "set partition_insertion($::env(CORNER)) [format %.2f $insertion]"
+close $handle
+utl::info FLW 73 "Mean register clock arrival at $::env(CORNER): [format %.1f $insertion] ps."
+
 # the abstract comes with the slow corner's session
 if {$::env(CORNER) eq "WC"} {
   # The encoder's buses cross the partition in its M6 corridors, so the abstract blocks M6 only

@@ -22,18 +22,36 @@ foreach pin [all_registers -clock_pins] {
 }
 if {![dict size $arrivals]} { give_up "no register has a clock arrival" }
 
-puts [format "%-6s %-8s %7s %9s %9s %9s %9s" clock level flops "min ps" "mean ps" "max ps" "skew ps"]
+# The top's mean per clock, then each level against it: the port budgets count from the mean of all
+# registers, so every partition's mean must lie within 2% of the period of the top's.
+set top_mean {}
+dict for {key times} $arrivals {
+  lassign $key clock group
+  if {$group eq "top"} { dict set top_mean $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] }
+}
+puts [format "%-6s %-8s %7s %9s %9s %9s %9s %9s" clock level flops "min ps" "mean ps" "max ps" "skew ps" "to top ps"]
 set means {}
+set failures 0
 foreach key [lsort [dict keys $arrivals]] {
   lassign $key clock group
   set times [dict get $arrivals $key]
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set offset [expr {$mean - [dict get $top_mean $clock]}]
+  set bound [expr {0.02 * [get_property [get_clocks $clock] period]}]
+  set verdict [expr {abs($offset) <= $bound ? "" : "  FAIL"}]
+  if {$verdict ne ""} { incr failures }
   if {$group ne "top"} { dict lappend means $clock $mean }
-  puts [format "%-6s %-8s %7d %9.1f %9.1f %9.1f %9.1f" $clock $group [llength $times] $low $mean $high [expr {$high - $low}]]
+  puts [format "%-6s %-8s %7d %9.1f %9.1f %9.1f %9.1f %9.1f%s" $clock $group [llength $times] $low $mean $high \
+    [expr {$high - $low}] $offset $verdict]
 }
 dict for {clock values} $means {
   puts [format "%s: the partitions' mean insertion spreads over %.1f ps" $clock \
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
+if {$failures} {
+  puts "clock_tree: FAIL, $failures levels' mean arrival more than 2% of the period from the top's"
+  exit 1
+}
+puts "clock_tree: pass, every level's mean arrival within 2% of the period of the top's"

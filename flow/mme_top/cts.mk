@@ -9,3 +9,5 @@ export POST_CTS_TCL = $(LEVEL_DIR)/after_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# the partition's mean register clock arrival from its clock port, which the repair hook matches
+export PARTITION_INSERTION = $(PARTITION)/mme_part_insertion_WC.tcl

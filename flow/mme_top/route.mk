@@ -1,5 +1,5 @@
-# timing repair on the routed database
-export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/eco.tcl
+# timing repair on the routed database, a hook of the router's own commands
+export POST_DETAIL_ROUTE_TCL = $(ROOT)/tools/eco_routed.tcl
 
 # the router's own drop analysis stops on M8 and M9, which have no resistance in the platform, so
 # the drop is left to sign-off

@@ -1,0 +1,39 @@
+#!/bin/bash
+# Both levels from the RTL to GDS, the sign-off command on the partition and then on the top, and
+# the project's own checks, each step run even where an earlier one failed, ending with a summary.
+cd "$(dirname "$0")/.."
+build=${BUILD:-build}
+summary=$build/signoff/summary.txt
+mkdir -p "$build/signoff"
+: > "$summary.new"
+
+step() {
+  local name=$1
+  shift
+  local log=$build/signoff/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  "$@" > "$log" 2>&1
+  local status=$?
+  local verdict
+  verdict=$(grep -Eo 'SIGNOFF (PASS|FAIL|OPEN)' "$log" | tail -1)
+  [ -n "$verdict" ] || verdict=$([ $status -eq 0 ] && echo pass || echo FAIL)
+  printf '%-22s %-14s %5d min  %s\n' "$name" "$verdict" $(( (SECONDS - start + 30) / 60 )) "$log" | tee -a "$summary.new"
+  return $status
+}
+
+step mme_part-final make LEVEL=mme_part final views || { mv "$summary.new" "$summary"; exit 1; }
+step mme_part-signoff make LEVEL=mme_part signoff-level
+step mme_top-final make LEVEL=mme_top final || { mv "$summary.new" "$summary"; exit 1; }
+step mme_top-bumps make LEVEL=mme_top bumps
+step mme_top-signoff make LEVEL=mme_top signoff-level
+
+for check in check-scan-shift check-reset-x check-gate-enables check-flat-timing check-ir \
+  check-floorplan-top check-bist-gates; do
+  step "$check" make --no-print-directory "$check"
+done
+
+mv "$summary.new" "$summary"
+echo
+cat "$summary"
+! grep -qvE ' (SIGNOFF PASS|pass) ' "$summary"
