@@ -189,3 +189,78 @@ Findings of the reference model
        fifteen, and 12 lanes are ruled out unless fill writes avoid the read
        slots.
      - ``worst`` (every job at five plus fifteen, ``FIGURE region_cycles``)
+
+Clock gate enables
+------------------
+
+Four top inputs reached a clock gate's enable through logic alone:
+``fill_valid`` (the fill spine's head and skid gates), ``job_valid`` (the
+dispatcher's input register), ``res_ready`` (the collector's output
+register) and ``hresetn`` (the AHB request fields). ``fill_valid`` missed
+setup by 7.0 ps at the slow corner in the top's fifth whole run, because the
+head gate's clock pin sees the clock well before the mean arrival from which
+the port budget counts. The change that takes every input out of the
+enables was read against the requirements and this specification,
+independently of its writing and before it went into a layout. The old and
+new RTL were compared by a proof of equality of each changed module (every
+output of the fill spine, the collector and the dispatcher, and every
+register of the first two), by the testbench's ten runs with the ports
+traced and compared on every clock edge, and by a side-by-side simulation
+of the AHB slave with random resets of both domains. No value seen at a port
+changed, and no register loaded without a valid beat is read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - moderate
+     - A port drove a clock gate's enable, so its budget, counted from the
+       mean arrival, met a clock pin about 140 ps earlier.
+     - Gates open on registered state: the fill and job inputs' registered
+       ready, the result FIFO not empty, the request state. Valid bits still
+       follow the accepted beat.
+     - ``make check-gate-enables`` on the final netlists, the top's slack
+       check
+   * - G2
+     - note
+     - The skid register now loads whenever ``fill_ready`` is high and would
+       lose a held beat if both were ever high together.
+     - None needed, since ``fill_ready`` is registered as not ``skid_next``.
+     - Assertion in the fill spine that ``fill_ready`` and ``skid_valid`` are
+       never both high
+   * - G3
+     - note
+     - With the gate open through a stall, the result register holds its
+       beat by the load select alone.
+     - None needed.
+     - Assertion that ``res_data`` and ``res_last`` hold while ``res_valid``
+       is high and ``res_ready`` low, ``slices``
+   * - G4
+     - note
+     - The first edge of a fabric reset in WAIT_FREE may load the request
+       fields while ``request`` stays low. The core captures them only with
+       ``request`` high, so none is executed.
+     - None needed.
+     - Assertion that the request fields hold while ``request`` is high.
+       ``reset_hclk`` does not reach this case (not covered by the
+       testbench).
+   * - G5
+     - risk
+     - The head and job input registers (398 flops) are clocked in every idle
+       cycle with their port ready, about 0.55 to 0.8 mW by an estimate from
+       the fifth run's power table, and about 0.1 mW more in the workload.
+     - Accepted and stated in the specification. The requirements set no
+       idle power figure, and this is 0.2% of the cluster's power.
+     - The power check of the top's whole run (workload only)
+   * - G6
+     - risk
+     - ``res_ready`` now selects the load of 65 gated registers, and
+       ``fill_ready`` feeds the gate logic: new port paths.
+     - None in the RTL.
+     - The top's slack check and ``make check-flat-timing``

@@ -410,6 +410,19 @@ spine and about 160 of its own ``clk`` registers, which gives 32 chains of at
 most 4,893 flops, and adds one chain for the rest of its ``clk`` registers
 (2,500) and one for its ``hclk`` registers. Clock gates are ICG
 cells behind a wrapper module with their test enable on ``scan_en``.
+
+No top input reaches a clock gate's enable through logic alone, because a
+port's budget counts from the registers' mean clock arrival while a gate's
+clock pin sees the clock earlier. The fill input's head and skid registers
+and the job input register are clocked in every cycle in which their port's
+registered ready is high, idle cycles included, and a register loaded without
+a valid beat keeps its valid bit low. The result output register is clocked
+while the result FIFO is not empty, and ``res_ready`` selects the load. The
+AHB request fields load on registered state alone, so the first edge of a
+fabric reset may load them while ``request`` stays low, and the core never
+reads them then. ``make check-gate-enables`` lists every input that reaches
+a gate's enable or test enable on the final netlists, and fails on one that
+remains in functional mode.
 ``clk``, ``scan_en`` and ``test_mode`` are not registered at the partition's
 pins, because a registered scan enable would itself be a scan flop.
 

@@ -170,8 +170,10 @@ module mme_ahb_regs (
   end
 
   // Request fields have no reset, so that a fabric reset while the core
-  // reads them cannot change the command under it.
-  assign request_load = (state == WAIT_FREE) && !core_down && !acknowledge_seen && !busy_seen && hresetn;
+  // reads them cannot change the command under it. A load in the first
+  // cycle of a fabric reset raises no request, so hresetn stays out of the
+  // gate's enable.
+  assign request_load = (state == WAIT_FREE) && !core_down && !acknowledge_seen && !busy_seen;
 
   mme_clkgate u_request_gate (
     .clk     (hclk),
@@ -185,5 +187,8 @@ module mme_ahb_regs (
     request_write <= transfer_write;
     request_data <= ahb_write_value;
   end
+
+  // the core reads the request fields while request is high
+  assert property (@(posedge hclk) disable iff (hresetn !== 1'b1) !($past(request) && request) || ({request_index, request_write, request_data} == $past({request_index, request_write, request_data})));
 
 endmodule

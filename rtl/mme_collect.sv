@@ -185,17 +185,24 @@ module mme_collect
 
   assign out_load = !fifo_empty && (!res_valid || res_ready);
 
+  // The gate opens on a waiting result and res_ready selects the load, so that no port drives a
+  // clock gate.
   mme_clkgate u_out_gate (
     .clk     (clk),
-    .enable  (out_load),
+    .enable  (!fifo_empty),
     .scan_en (scan_en),
     .gclk    (out_clock)
   );
 
   always_ff @(posedge out_clock) begin
-    res_last <= fifo_head[RES_W];
-    res_data <= fifo_head[RES_W-1:0];
+    if (out_load) begin
+      res_last <= fifo_head[RES_W];
+      res_data <= fifo_head[RES_W-1:0];
+    end
   end
+
+  // the gate stays open while the sink stalls, so the load select alone holds the result
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !$past(res_valid && !res_ready) || ({res_last, res_data} == $past({res_last, res_data})));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

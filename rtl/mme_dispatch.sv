@@ -87,9 +87,10 @@ module mme_dispatch
   assign job_ready = ready_q;
   assign accept = job_valid && job_ready;
 
+  // the gate follows the registered ready, not job_valid, so that no port drives a clock gate
   mme_clkgate u_in_gate (
     .clk     (clk),
-    .enable  (accept),
+    .enable  (ready_q),
     .scan_en (scan_en),
     .gclk    (in_clock)
   );

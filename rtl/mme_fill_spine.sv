@@ -107,10 +107,12 @@ module mme_fill_spine
     data: fill_data
   };
 
+  // The gate enables read fill_ready, a register, and not fill_valid, so that no port drives a
+  // clock gate. A register loaded without a beat keeps its valid bit low.
   assign accept = fill_valid && fill_ready;
-  assign head_load = (send || !head_valid) && (skid_valid || accept);
-  assign skid_load = accept && head_valid && !send;
-  assign skid_next = skid_valid ? !send : skid_load;
+  assign head_load = (send || !head_valid) && (skid_valid || fill_ready);
+  assign skid_load = fill_ready && head_valid && !send;
+  assign skid_next = skid_valid ? !send : (accept && head_valid && !send);
 
   mme_clkgate u_head_gate (
     .clk     (clk),
@@ -145,6 +147,9 @@ module mme_fill_spine
       skid_valid <= skid_next;
     end
   end
+
+  // the skid loads whenever fill_ready is high, so it must then hold no beat
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !(fill_ready && skid_valid));
 
   // window rules
   assign target = head.part;
