@@ -1,7 +1,7 @@
 # the project's own checks that run on laypnr (flat timing, clock trees) and Poppy (scan shift,
-# four-state reset); their settings and file lists are in scripts/checks.mk
+# four-state reset, memory test); their settings and file lists are in scripts/checks.mk
 
-.PHONY: check-flat-timing check-clock-tree check-scan-shift check-reset-x
+.PHONY: check-flat-timing check-clock-tree check-scan-shift check-reset-x check-gate-enables check-bist-gates check-bist-gates-faults
 
 # the machine's lock for heavy runs; CHECK_LOCK= runs a check beside a sign-off run where memory allows
 CHECK_LOCK ?= flock /tmp/mme-signoff.lock
@@ -75,3 +75,45 @@ check-reset-x: $(CHECK_OWN_MODELS)
 	  grep -E '^RESETX [0-9]' $(CHECKS)/reset/$$design.log | head -5; \
 	  grep -E '^RESETX qualified' $(CHECKS)/reset/$$design.log; \
 	done; exit $$status
+
+# the memory test of all 64 banks on the final netlists, started and read back over the bus
+check-bist-gates: $(BIST_DIR)/own.v $(BIST_DIR)/fakeram_256x64_storage.sv
+	@printf '%s\n' $(BIST_GATE_FILES) > $(BIST_DIR)/files.f
+	@timeout $(BIST_WALL_SECONDS) poppy sim -f $(BIST_DIR)/files.f --top bist_cluster_tb --seed 1 \
+	  --threads $(BIST_THREADS) --build-threads $(BIST_THREADS) $(BIST_PLUSARGS) > $(BIST_LOG) 2>&1; \
+	status=$$?; grep -E '^(BIST|BENCH) ' $(BIST_LOG); \
+	if [ $$status -eq 0 ] && [ "$$(grep -E '^BIST (PASS|FAIL)' $(BIST_LOG) | tail -1)" = "BIST PASS 64 of 64 banks" ]; then exit 0; fi; \
+	[ $$status -eq 124 ] && echo "BIST FAIL simulation stopped after $(BIST_WALL_SECONDS) s"; \
+	grep -q '^BIST FAIL' $(BIST_LOG) || { tail -n 5 $(BIST_LOG); echo "BIST FAIL no verdict, exit $$status, see $(BIST_LOG)"; }; \
+	exit 1
+
+# a faulty bit in each bank in turn, over every bit position and words 0 to 255; every run must
+# fail and name exactly its own bank
+check-bist-gates-faults: $(BIST_DIR)/own.v $(BIST_DIR)/fakeram_256x64_storage.sv
+	@mkdir -p $(BIST_DIR)/faults
+	@rm -rf $(BIST_DIR)/faults/cache
+	@printf '%s\n' $(BIST_GATE_FILES) > $(BIST_DIR)/faults/files.f
+	@found=0; for index in $$(seq 0 63); do \
+	  part=$$((index / 8)); bank=$$((index % 8)); word=$$((index * 255 / 63)); bit=$$((index * 9 % 64)); \
+	  kind=sa$$((index % 2)); log=$(BIST_DIR)/faults/part$$part.bank$$bank.log; \
+	  timeout $(BIST_WALL_SECONDS) poppy sim -f $(BIST_DIR)/faults/files.f --top bist_cluster_tb --seed 1 \
+	    --threads $(BIST_THREADS) --build-threads $(BIST_THREADS) --cache $(BIST_DIR)/faults/cache \
+	    +bist_fault=part$$part.bank$$bank +bist_fault_kind=$$kind +bist_fault_word=$$word +bist_fault_bit=$$bit > $$log 2>&1; \
+	  status=$$?; verdict=$$(grep -E '^BIST (PASS|FAIL)' $$log | tail -1); \
+	  if [ $$status -ne 0 ] && [ "$$verdict" = "BIST FAIL 1 of 64 banks: u_part$$part bank $$bank" ]; then \
+	    found=$$((found + 1)); \
+	  else \
+	    echo "BIST FAIL $$kind at word $$word bit $$bit of u_part$$part bank $$bank gave: $${verdict:-no verdict, exit $$status}"; \
+	  fi; \
+	done; \
+	rm -rf $(BIST_DIR)/faults/cache; \
+	if [ $$found -eq 64 ]; then echo "BIST FAULTS PASS 64 of 64 faults named at their own bank"; \
+	else echo "BIST FAULTS FAIL $$found of 64 faults named at their own bank"; exit 1; fi
+
+# top inputs that reach a clock gate's enable, on the final netlists of the whole cluster
+check-gate-enables:
+	@mkdir -p $(CHECKS)/gates
+	@$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST))
+	@TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) \
+	laypnr -exit scripts/gate_enables.tcl > $(CHECKS)/gates/gate_enables.log 2>&1; \
+	status=$$?; grep -E '^gate_enables|^[^ []+ +(ENA|SE) ' $(CHECKS)/gates/gate_enables.log; exit $$status
