@@ -237,3 +237,10 @@ include tools/tools.mk
 include scripts/checks.mk
 include tools/checks_tools.mk
 include tools/handoff.mk
+
+# the partition's drop-analysis sources at the top's M7 landings, written into its sign-off
+# configuration
+.PHONY: part-power-sources
+part-power-sources:
+	python3 scripts/part_power_sources.py --def $(BUILD)/mme_top/final/mme_top.def \
+	  --lef $(BUILD)/mme_part/abstract/mme_part.lef --toml signoff/mme_part.toml
