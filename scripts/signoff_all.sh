@@ -29,7 +29,7 @@ step mme_top-bumps make LEVEL=mme_top bumps
 step mme_top-signoff make LEVEL=mme_top signoff-level
 
 for check in check-scan-shift check-reset-x check-gate-enables check-flat-timing check-ir \
-  check-floorplan-top check-bist-gates; do
+  check-floorplan-top check-bist-gates handoff check-handoff; do
   step "$check" make --no-print-directory "$check"
 done
 
