@@ -40,4 +40,6 @@ top_route_4            69f6f41+  mme_top   timing      -7.0    -7     met     --
 top_signoff_3          e5bd3b7   mme_top   sign-off    -7.0    -7     met     --        --   --       --
 top_signoff_4          e5bd3b7   mme_top   sign-off    -7.0    -7     +1.9    --        0    4,886    --
 top_signoff_5          c6fc1ee   mme_top   sign-off    -7.0    -7     +1.9    --        0    4,886    --
+top_route_5 (fifth)    8552a65+  mme_top   timing      +15.5   0      +10.1   --        --   --       --
+top_route_5 (sixth)    b649d9c   mme_top   timing      +17.6   0      +3.7    --        --   --       --
 =====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
