@@ -191,7 +191,7 @@ early: $(SRAM_VIEW)
 
 # the whole sign-off of one level's final layout, one heavy run on the machine at a time
 SIGNOFF_CORES ?= 14
-.PHONY: signoff-level
+.PHONY: signoff signoff-level
 signoff-level: $(FINAL)/$(LEVEL).def $(SRAM_VIEW)
 	flock /tmp/mme-signoff.lock signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(LEVEL)
 
