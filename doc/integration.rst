@@ -1,0 +1,299 @@
+Chumphon-MME integration notes
+==============================
+
+The cluster is delivered as the top ``mme_top`` with eight instances of the hardened partition
+``mme_part`` (``u_part0`` to ``u_part7``) in ASAP7, closed at 943 ps on ``clk``. The views and how
+they are read are given in *Chumphon-MME hand-off views*, and the ports, packets and registers in
+*Chumphon-MME interface*. These notes give what the encoder's side must match.
+
+Every figure names the run that gave it. The runs are these:
+
+===================  ========  =============================  ====================================
+run                  level     layout                         kind
+===================  ========  =============================  ====================================
+signoff_partition_4  mme_part  commit 69f6f41                 whole sign-off run, SIGNOFF PASS
+top_signoff_5        mme_top   fourth layout, commit e5bd3b7  whole sign-off run, SIGNOFF OPEN
+top_route_5, sixth   mme_top   sixth layout, commit b649d9c   sign-off ``--only`` run of timing,
+                                                              clocks, electrical rules, SDC,
+                                                              constraints, exceptions, crossings,
+                                                              structure and equivalence, and the
+                                                              flat checks
+===================  ========  =============================  ====================================
+
+Figures of the sixth layout supersede those of the fourth where both exist. Power, drop, bumps and
+the memory test come from the fourth layout, whose supply grid the sixth keeps unchanged.
+
+Clocks
+------
+
+=====  ========  ====================  ========  ========  ========  ========  ==================
+clock  period    sinks                 mean, SS  mean, TT  mean, FF  skew, SS  run
+=====  ========  ====================  ========  ========  ========  ========  ==================
+clk    943 ps    top, 7,714 registers  779.1 ps  576.4 ps  457.2 ps  52.5 ps   top_route_5, sixth
+clk    943 ps    partitions, 8 x       780.5 to  not       not       128 ps    top_route_5, sixth
+                 18,923 clock pins     792.7 ps  measured  measured            (flat check)
+hclk   2,500 ps  top, 52 registers     157.1 ps  107.8 ps  79.9 ps   1.3 ps    top_route_5, sixth
+=====  ========  ====================  ========  ========  ========  ========  ==================
+
+The means are insertion delays from the cluster's ``clk`` and ``hclk`` ports to the registers'
+clock pins, midway between early and late arrival. The partitions' row comes from
+``make check-clock-tree``, which times the whole cluster flat at SS. A partition alone, from its
+``clk`` pin, has a mean of 311.2 ps at SS, 220.2 ps at TT and 169.1 ps at FF, with 21.5 ps of
+skew (signoff_partition_4).
+
+The registers of the top set the reference. Its clock tree ends at the ``clk`` pin of each partition
+and delays that pin with buffers until the partition's registers reach the same mean as the top
+registers. On the sixth layout the eight partitions' means lie 1.3 to 13.4 ps after the top's, and
+the mean over all 159,098 registers of the cluster is 787.9 ps at SS. Integration should balance the
+encoder's registers that face the cluster's ports to the top's mean, 779.1 ps after the edge at the
+``clk`` port at SS (576.4 ps at TT, 457.2 ps at FF), and the AHB master's registers to 157.1 ps
+after the ``hclk`` port at SS. The registers next to the ports lie within 29.6 ps of the ``clk``
+mean (762 registers, limit 47.2 ps) and within 0.8 ps of the ``hclk`` mean (49 registers) at SS
+(top_route_5, sixth).
+
+``clk`` and ``hclk`` are asynchronous and need no phase or frequency relation. Values cross between
+them through four-phase request and acknowledge handshakes with two-flop synchronizers. The
+constraints bound each crossing to one ``clk`` period without a hold check. In shift mode both
+clocks run at 10 ns and stay asynchronous, and no scan chain mixes them.
+
+Port timing
+-----------
+
+All ports but ``rst_n`` are budgeted as a share of their clock's period, counted from the mean clock
+arrival of the top's registers. The input delay is the time the encoder's side may take before the
+port, and the output delay is the time it needs after the port. Minimum delays are zero on every
+port.
+
+=================  =====================================  =====  ========  ========  =====
+interface          ports                                  clock  input     output    share
+=================  =====================================  =====  ========  ========  =====
+job input          ``job_valid``, ``job_last``,           clk    425 ps    425 ps    45%
+                   ``job_data``, ``job_ready``
+reference fill     ``fill_*``, ``fill_ready``             clk    470 ps    470 ps    50%
+results            ``res_valid``, ``res_last``,           clk    380 ps    380 ps    40%
+                   ``res_data``, ``res_ready``
+AHB-Lite slave     ``ahb_*``, ``hresetn``                 hclk   1,000 ps  1,000 ps  40%
+scan, clk chains   ``scan_in``/``scan_out`` 0 to 32,      clk    282.9 ps  282.9 ps  30%
+                   ``scan_en``, ``test_mode``
+scan, hclk chain   ``scan_in[33]``, ``scan_out[33]``      hclk   750 ps    750 ps    30%
+every port, shift  all of the above, clocks at 10 ns      both   3,000 ps  3,000 ps  30%
+=================  =====================================  =====  ========  ========  =====
+
+Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output loaded with 10 fF in the
+constraints, and each port meets a buffer next to its pin.
+
+The budgets count from the clock pin of one register, the top's register whose clock arrival lies
+nearest the mean. The hand-off SDC names it with ``-reference_pin``, one SDC a corner, since the
+register differs from corner to corner. On the sixth layout the sign-off run chose these
+(top_route_5, sixth):
+
+=====  ======  ==========================================================
+clock  corner  reference pin
+=====  ======  ==========================================================
+clk    SS      ``u_dispatch.u_buffer.g_row[20].store[63]$_DFF_P_/CLK``
+clk    TT      ``u_collect.u_results.g_row[1].store[48]$_DFF_P_/CLK``
+clk    FF      ``u_dispatch.u_buffer.g_row[16].store[57]$_DFF_P_/CLK``
+hclk   SS      ``u_ahb_regs.u_acknowledge_sync.stage1$_SDFF_PP1_/CLK``
+hclk   TT      ``u_ahb_regs.u_busy_sync.stage1$_SDFF_PP1_/CLK``
+hclk   FF      ``u_ahb_regs.ahb_hrdata[31]$_SDFFE_PP0P_/CLK``
+=====  ======  ==========================================================
+
+A new layout can choose other registers, and the hand-off SDC of the delivered layout is the one
+that counts.
+
+For the encoder this means that a register clocked at the reference arrival must launch an input
+so that it reaches the port within the input budget (425 ps for a job beat at 943 ps), and that an
+output is valid at the port at most 943 ps less its budget after the reference edge (563 ps for
+results), leaving the budget for the encoder's wiring and setup. Because the minima are zero, the
+cluster meets hold for inputs that change at the reference edge or later, and its outputs change
+no earlier than that edge. The fill inputs have the least margin. On the sixth layout the worst
+setup is +17.6 ps at SS (``fill_data[70]`` into ``u_fill.head``) and the worst hold +3.7 ps at FF
+(``fill_data[98]`` into ``u_fill.skid``), while the outputs keep +174.1 ps of setup and +73.2 ps
+of hold (top_route_5, sixth). Timed flat with the partitions' netlists, the same fill input has
++7.5 ps at SS, because the flat budget counts from the later mean over all registers.
+
+Resets
+------
+
+===========  =================  ==============================================================
+reset        clock              behaviour
+===========  =================  ==============================================================
+``rst_n``    clk, asynchronous  Asserted at any time. A two-flop synchronizer resets the core
+                                logic from the third rising edge of ``clk`` with ``rst_n``
+                                low, and each partition registers it again at its pin.
+``hresetn``  hclk               Released on ``hclk`` as AHB-Lite requires, and used directly
+                                as a synchronous reset of the AHB slave.
+===========  =================  ==============================================================
+
+Both resets are active low and act only while their clock runs. ``rst_n`` must stay low for at
+least three rising edges of ``clk``, and ``hresetn`` for at least one of ``hclk``. ``rst_n`` is
+timed by a bound of one ``clk`` period from the port to the synchronizers, with no hold check,
+while ``hresetn`` carries the AHB budget of 1,000 ps.
+
+The two resets may come in any order. Either alone leaves the other domain's registers unchanged,
+and each domain sees the other's reset state through a synchronizer. While the core is in reset, bit
+0 of ``RESET_STATUS`` is 1, and AHB accesses to the core's registers get an ERROR response.
+``job_ready``, ``fill_ready`` and ``res_valid`` stay low from the third edge until some cycles after
+``rst_n`` rises. After a core reset the next update of each partition must be a whole window. The
+four-state check (``make check-reset-x``) sees no control output unknown once both resets have
+acted, on the RTL and on the fourth layout's netlists (top_signoff_5). Note that ``test_mode``
+bypasses the reset synchronizers and must be held low in functional operation.
+
+Scan and test
+-------------
+
+The test ports are ``scan_en``, ``test_mode``, ``scan_in[33:0]`` and ``scan_out[33:0]``. All flops
+are scan flops without asynchronous reset, and clock gates take ``scan_en`` as their test enable.
+There are 34 chains, as ``make check-scan-shift`` traced and shifted them on the netlists of the
+fourth layout, the one signed in top_signoff_5:
+
+==========  ====================================================  ========  =====  =====
+chains      content                                               flops     clock  pins
+==========  ====================================================  ========  =====  =====
+0 to 15     chain 8q + k passes chain k of ``u_part``\ q, then    4,882 to  clk    west
+            chain k of ``u_part``\ q+4 across the spine, then     4,893
+            about 160 top registers (q from 0 to 1)
+16 to 31    the same, q from 2 to 3                               4,882 to  clk    east
+                                                                  4,893
+32          the other top ``clk`` registers                       2,500     clk    east
+33          the top's ``hclk`` registers                          52        hclk   east
+==========  ====================================================  ========  =====  =====
+
+Each partition chain holds 2,360 to 2,365 flops. On those netlists chains 0 to 29 leave
+inverted and chains 30 to 33 do not. The hand-off netlist is the reference for pattern generation.
+
+The constraints describe two modes. In the functional mode ``scan_en`` and ``test_mode`` are held
+low, with ``clk`` at 943 ps and ``hclk`` at 2,500 ps. In the shift mode both are held high and both
+clocks run at 10 ns, where the longest chain takes 48.9 us to load. The shift passes flat at SS and
+FF on the sixth layout (top_route_5, sixth). In test mode ``rst_n`` reaches the registers through
+the synchronizers' bypass and is timed against the mean arrival like any port. A capture cycle
+(``scan_en`` low with ``test_mode`` high) is not a mode of the constraints, and no sign-off timing
+covers it. ``scan_en`` is held constant in both modes and must change only while the clocks run
+at the shift period. The layout constraints give its paths 7 ns, the shift period less the 30% port
+budget, and no sign-off mode times them.
+
+Memory test
+-----------
+
+Each partition runs March C- over its eight ``fakeram_256x64`` banks, and the top starts all eight
+engines and gathers the 64 fail bits. Software runs the test through the AHB registers:
+
+1. Wait until ``STATUS`` bit 0 (``idle``) is 1. ``CTRL`` bit 0 (``halt``) can be set first, so
+   that the dispatcher starts no new job.
+2. Write 1 to bit 0 of ``BIST`` (0x0C). An ERROR response means the cluster was busy, and
+   ``STATUS`` bit 3 (``bist_refused``) is then set.
+3. Poll ``STATUS`` until bit 2 (``bist_done``) is 1. Bit 1 (``bist_busy``) is 1 meanwhile, and
+   ``job_ready`` and ``fill_ready`` stay low.
+4. Read ``BIST_FAIL0`` (0x10) and ``BIST_FAIL1`` (0x14). Bank b of partition p fails where bit
+   8p + b of the 64 is set, partitions 0 to 3 in ``BIST_FAIL0`` and 4 to 7 in ``BIST_FAIL1``.
+
+The done, refused and fail bits stay until the next start or core reset. Because the test
+overwrites the caches, the next update of each partition must be a whole window.
+
+``make check-bist-gates`` runs this sequence in the simulator on the final netlists of both levels
+and passes when all 64 banks pass. On the netlists of signoff_partition_4 and top_signoff_5 the
+test took 2,609 ``clk`` cycles (2.46 us at 943 ps) from the start to ``bist_done``, with 40 reads of
+``STATUS``. ``make check-bist-gates-faults`` gives one bank after another a stuck bit and passed
+with each fault named at the right bank on the same netlists.
+
+Physical
+--------
+
+===============  ================================================================================
+item             value
+===============  ================================================================================
+die              800 x 420.12 um, the height rounded up to whole rows
+partition        195 x 170 um, four columns on a 200-um pitch with 5-um channels
+north row        ``u_part0`` to ``u_part3`` at y = 250 um, R0
+south row        ``u_part4`` to ``u_part7`` at y = 0, mirrored (MX)
+column           x = 200 (i mod 4) um for ``u_part``\ i
+spine            y = 170 to 250 um, all of the top's logic
+===============  ================================================================================
+
+All 656 signal pins are on M4 on the die's west and east edges, between y = 172.0 and 248.0 um,
+which is the spine less 2 um at each side. The west edge holds the fill input with ``fill_ready``,
+``rst_n`` and the pins of scan chains 0 to 15 (304 pins). The east edge holds the job and result
+ports, ``clk``, ``hclk``, ``hresetn``, the AHB port, ``scan_en``, ``test_mode`` and chains 16 to
+33 (352 pins). The encoder's fill source therefore sits at the west end of the spine and its job,
+result and bus logic at the east end.
+
+Partitions route on M1 to M6 and the top on M1 to M7, and no signal of the cluster lies above
+M7. M8 and M9 carry the supply only, in 2-um straps with a VDD and a VSS strap in every 6 um,
+and cover two thirds of both layers over the whole die. The encoder's wiring crosses the cluster
+only in the M6 corridors, which neither level's grid nor signals enter. There are nine, each
+running east-west across the whole die, three in each partition row and three in the spine. Each
+is centred at a sixth, a half or five sixths of its row's height, which lines the mirrored row up
+with the other:
+
+===========  ========  ===================================================
+row          width     corridors (y, um)
+===========  ========  ===================================================
+south row    18.944    18.86 to 37.81, 75.53 to 94.47, 132.19 to 151.14
+spine        8.896     178.89 to 187.78, 205.55 to 214.45, 232.22 to 241.11
+north row    18.944    268.86 to 287.81, 325.53 to 344.47, 382.19 to 401.14
+===========  ========  ===================================================
+
+The widths are a ninth of the row height rounded up to whole M6 tracks (0.064 um). On the fourth
+layout the floorplan check found 33.6% of the M6 tracks free in each partition row and 34.0% in
+the spine (``make check-floorplan-top``, top_signoff_5).
+
+The supply enters from a bump array over the whole die, with 16-um pads on a 50-um pitch, columns
+at x = 25 to 775 um and VDD and VSS on alternate rows. A VDD row runs along the middle of the
+spine, and each partition, mirrored or not, sees the same 16 bumps (8 of each net). Each pad
+covers two or three M9 straps of its net. ``make bumps LEVEL=mme_top`` writes the full table
+(fourth layout, top_signoff_5):
+
+=====  ============================  =============  =====
+net    rows (y, um)                  bumps per row  bumps
+=====  ============================  =============  =====
+VDD    10, 110, 210, 310, 410        16             80
+VSS    60, 160, 260, 360             16             64
+=====  ============================  =============  =====
+
+The supply is 0.7 V. Power is that of the peak workload at TT in the functional mode:
+
+=====================  ========  ========  =================================
+level                  power     current   run
+=====================  ========  ========  =================================
+``mme_part``, each     40.58 mW  58.0 mA   signoff_partition_4
+cluster                332.7 mW  475 mA    top_signoff_5
+top cells alone        8.0 mW    11 mA     top_signoff_5
+cluster, fifth layout  333.2 mW  476 mA    top_route_5, fifth
+=====================  ========  ========  =================================
+
+The sixth layout's power has not been measured. The grid is sized for a static drop of 3% of VDD
+at 1.25 times the peak, 415.8 mW for the cluster, of which 1.25% is the partition's and 1.75% the
+top's. The partition's drop is 0.89% (6.2 mV, signoff_partition_4), and the top's reads 1.62% on
+VDD and 1.17% on VSS in the sign-off analysis (top_signoff_5), where VDD is open (see below).
+
+Estimates
+---------
+
+The SRAM ``fakeram_256x64`` has a typical timing view only. The constraints derate its arcs by 10%
+either way in place of corners, and its 218-ps read is timed as up to 240 ps. Paths into or out
+of the banks are therefore estimates, among them the partition's worst hold
+(+2.3 ps at FF, write data into a bank, signoff_partition_4) and the cluster's flat hold at FF
+(+2.4 ps on the same path, top_route_5, sixth). Power counts each bank at 2.5 mW, reading in every
+cycle, which makes the power and drop figures estimates as well. The SRAM's GDS cell is empty,
+since the kit has no layout for it.
+
+The top's sign-off times each partition by its abstract and timing models. Its slack, its port
+budgets and reference registers, the arrival at the partitions' clock pins, its power (each
+partition counted at the 40.58 mW of signoff_partition_4) and its drop rest on those models. The
+flat checks of the sixth layout time the full netlists and parasitics of both levels instead, and
+they pass too (+7.5 ps of setup at SS, +2.4 ps of hold at FF). Activity for power comes from a
+simulation without cell delays and leaves glitch power out.
+
+Open items
+----------
+
+- The sixth layout has no whole sign-off run yet, so the top is not signed off. Its power, drop,
+  DRC, LVS and gate-level runs, and the project's scan, reset and memory test checks, are those of
+  the fourth layout (top_signoff_5).
+- The top's hand-off views are not written, since ``make handoff`` takes only a layout that has
+  a whole sign-off run of its own. The reference registers above come from the sixth layout's
+  ``--only`` run.
+- The top's VDD drop in the sign-off analysis, 1.62% against 1.4% (top_signoff_5). The analysis
+  takes each partition's current at one node per M6 pin. The project's analysis with the current
+  at all landings of M7 on the partitions' M6 (``make ir-landings``, ``make check-ir``) stands in,
+  and its figures are kept in the sign-off pending list.
