@@ -163,6 +163,15 @@ routed-pictures:
 	convert $(BUILD)/mme_part/reports/routed.png -resize 640x doc/images/mme_part_routed.png
 	convert $(BUILD)/mme_top/reports/routed.png -resize 900x doc/images/mme_top_routed.png
 
+# the drop maps of both rails and levels at 1.25 times the peak power, committed with this rule as
+# their generator; IR_RUN and IR_PART_RUN name the sign-off runs in the pictures
+.PHONY: ir-pictures
+ir-pictures: ir-maps
+	mkdir -p doc/images
+	for level in mme_top mme_part; do for rail in VDD VSS; do \
+	  cp $(IR_OWN)/maps/$${level}_$$rail.png doc/images/ir_$${level}_$$rail.png || exit 1; \
+	done; done
+
 # model checking of the window protocol, outside CI (needs rumur)
 .PHONY: model readme-picture
 model:
