@@ -8,20 +8,16 @@ they are read are given in *Chumphon-MME hand-off views*, and the ports, packets
 
 Every figure names the run that gave it. The runs are these:
 
-===================  ========  =============================  ====================================
-run                  level     layout                         kind
-===================  ========  =============================  ====================================
-signoff_partition_4  mme_part  commit 69f6f41                 whole sign-off run, SIGNOFF PASS
-top_signoff_5        mme_top   fourth layout, commit e5bd3b7  whole sign-off run, SIGNOFF OPEN
-top_route_5, sixth   mme_top   sixth layout, commit b649d9c   sign-off ``--only`` run of timing,
-                                                              clocks, electrical rules, SDC,
-                                                              constraints, exceptions, crossings,
-                                                              structure and equivalence, and the
-                                                              flat checks
-===================  ========  =============================  ====================================
+===================  ========  ==================================================
+run                  level     kind
+===================  ========  ==================================================
+signoff_partition_5  mme_part  whole sign-off run, SIGNOFF PASS
+top_signoff_7        mme_top   whole sign-off run, SIGNOFF OPEN (VDD drop, tool)
+make_signoff_1       both      the project's own checks and the hand-off views
+===================  ========  ==================================================
 
-Figures of the sixth layout supersede those of the fourth where both exist. Power, drop, bumps and
-the memory test come from the fourth layout, whose supply grid the sixth keeps unchanged.
+All three ran on the release layouts, built from commit ad1956f into an
+empty build folder (``runs/make_signoff_1.rst``).
 
 Clocks
 ------
@@ -29,27 +25,27 @@ Clocks
 =====  ========  ====================  ========  ========  ========  ========  ==================
 clock  period    sinks                 mean, SS  mean, TT  mean, FF  skew, SS  run
 =====  ========  ====================  ========  ========  ========  ========  ==================
-clk    943 ps    top, 7,714 registers  779.1 ps  576.4 ps  457.2 ps  52.5 ps   top_route_5, sixth
-clk    943 ps    partitions, 8 x       780.5 to  not       not       128 ps    top_route_5, sixth
+clk    943 ps    top, 7,714 registers  779.1 ps  576.4 ps  457.2 ps  52.5 ps   top_signoff_7
+clk    943 ps    partitions, 8 x       780.5 to  not       not       128 ps    make_signoff_1
                  18,923 clock pins     792.7 ps  measured  measured            (flat check)
-hclk   2,500 ps  top, 52 registers     157.1 ps  107.8 ps  79.9 ps   1.3 ps    top_route_5, sixth
+hclk   2,500 ps  top, 52 registers     157.1 ps  107.8 ps  79.9 ps   1.3 ps    top_signoff_7
 =====  ========  ====================  ========  ========  ========  ========  ==================
 
 The means are insertion delays from the cluster's ``clk`` and ``hclk`` ports to the registers'
 clock pins, midway between early and late arrival. The partitions' row comes from
 ``make check-clock-tree``, which times the whole cluster flat at SS. A partition alone, from its
 ``clk`` pin, has a mean of 311.2 ps at SS, 220.2 ps at TT and 169.1 ps at FF, with 21.5 ps of
-skew (signoff_partition_4).
+skew (signoff_partition_5).
 
 The registers of the top set the reference. Its clock tree ends at the ``clk`` pin of each partition
 and delays that pin with buffers until the partition's registers reach the same mean as the top
-registers. On the sixth layout the eight partitions' means lie 1.3 to 13.4 ps after the top's, and
+registers. On the release layout the eight partitions' means lie 1.3 to 13.4 ps after the top's, and
 the mean over all 159,098 registers of the cluster is 787.9 ps at SS. Integration should balance the
 encoder's registers that face the cluster's ports to the top's mean, 779.1 ps after the edge at the
 ``clk`` port at SS (576.4 ps at TT, 457.2 ps at FF), and the AHB master's registers to 157.1 ps
 after the ``hclk`` port at SS. The registers next to the ports lie within 29.6 ps of the ``clk``
 mean (762 registers, limit 47.2 ps) and within 0.8 ps of the ``hclk`` mean (49 registers) at SS
-(top_route_5, sixth).
+(top_signoff_7).
 
 ``clk`` and ``hclk`` are asynchronous and need no phase or frequency relation. Values cross between
 them through four-phase request and acknowledge handshakes with two-flop synchronizers. The
@@ -84,8 +80,8 @@ constraints, and each port meets a buffer next to its pin.
 
 The budgets count from the clock pin of one register, the top's register whose clock arrival lies
 nearest the mean. The hand-off SDC names it with ``-reference_pin``, one SDC a corner, since the
-register differs from corner to corner. On the sixth layout the sign-off run chose these
-(top_route_5, sixth):
+register differs from corner to corner. On the release layout the sign-off run chose these
+(top_signoff_7):
 
 =====  ======  ==========================================================
 clock  corner  reference pin
@@ -106,11 +102,12 @@ so that it reaches the port within the input budget (425 ps for a job beat at 94
 output is valid at the port at most 943 ps less its budget after the reference edge (563 ps for
 results), leaving the budget for the encoder's wiring and setup. Because the minima are zero, the
 cluster meets hold for inputs that change at the reference edge or later, and its outputs change
-no earlier than that edge. The fill inputs have the least margin. On the sixth layout the worst
+no earlier than that edge. The fill inputs have the least margin. On the release layout the worst
 setup is +17.6 ps at SS (``fill_data[70]`` into ``u_fill.head``) and the worst hold +3.7 ps at FF
 (``fill_data[98]`` into ``u_fill.skid``), while the outputs keep +174.1 ps of setup and +73.2 ps
-of hold (top_route_5, sixth). Timed flat with the partitions' netlists, the same fill input has
-+7.5 ps at SS, because the flat budget counts from the later mean over all registers.
+of hold (top_signoff_7). Timed flat with the partitions' netlists, the same fill input has
++7.5 ps at SS (make_signoff_1), because the flat budget counts from the later mean over all
+registers.
 
 Resets
 ------
@@ -136,7 +133,7 @@ and each domain sees the other's reset state through a synchronizer. While the c
 ``job_ready``, ``fill_ready`` and ``res_valid`` stay low from the third edge until some cycles after
 ``rst_n`` rises. After a core reset the next update of each partition must be a whole window. The
 four-state check (``make check-reset-x``) sees no control output unknown once both resets have
-acted, on the RTL and on the fourth layout's netlists (top_signoff_5). Note that ``test_mode``
+acted, on the RTL and on the release netlists (make_signoff_1). Note that ``test_mode``
 bypasses the reset synchronizers and must be held low in functional operation.
 
 Scan and test
@@ -145,7 +142,7 @@ Scan and test
 The test ports are ``scan_en``, ``test_mode``, ``scan_in[33:0]`` and ``scan_out[33:0]``. All flops
 are scan flops without asynchronous reset, and clock gates take ``scan_en`` as their test enable.
 There are 34 chains, as ``make check-scan-shift`` traced and shifted them on the netlists of the
-fourth layout, the one signed in top_signoff_5:
+release layouts (make_signoff_1):
 
 ==========  ====================================================  ========  =====  =====
 chains      content                                               flops     clock  pins
@@ -165,7 +162,7 @@ inverted and chains 30 to 33 do not. The hand-off netlist is the reference for p
 The constraints describe two modes. In the functional mode ``scan_en`` and ``test_mode`` are held
 low, with ``clk`` at 943 ps and ``hclk`` at 2,500 ps. In the shift mode both are held high and both
 clocks run at 10 ns, where the longest chain takes 48.9 us to load. The shift passes flat at SS and
-FF on the sixth layout (top_route_5, sixth). In test mode ``rst_n`` reaches the registers through
+FF on the release layouts (make_signoff_1). In test mode ``rst_n`` reaches the registers through
 the synchronizers' bypass and is timed against the mean arrival like any port. A capture cycle
 (``scan_en`` low with ``test_mode`` high) is not a mode of the constraints, and no sign-off timing
 covers it. ``scan_en`` is held constant in both modes and must change only while the clocks run
@@ -191,10 +188,11 @@ The done, refused and fail bits stay until the next start or core reset. Because
 overwrites the caches, the next update of each partition must be a whole window.
 
 ``make check-bist-gates`` runs this sequence in the simulator on the final netlists of both levels
-and passes when all 64 banks pass. On the netlists of signoff_partition_4 and top_signoff_5 the
+and passes when all 64 banks pass. On the release netlists (make_signoff_1) the
 test took 2,609 ``clk`` cycles (2.46 us at 943 ps) from the start to ``bist_done``, with 40 reads of
 ``STATUS``. ``make check-bist-gates-faults`` gives one bank after another a stuck bit and passed
-with each fault named at the right bank on the same netlists.
+with each fault named at the right bank on the netlists of the previous layouts
+(signoff_partition_4, top_signoff_5); it was not run on the release netlists.
 
 Physical
 --------
@@ -209,6 +207,19 @@ south row        ``u_part4`` to ``u_part7`` at y = 0, mirrored (MX)
 column           x = 200 (i mod 4) um for ``u_part``\ i
 spine            y = 170 to 250 um, all of the top's logic
 ===============  ================================================================================
+
+.. image:: images/mme_top_routed.png
+   :width: 640
+   :alt: routed top
+
+.. image:: images/mme_part_routed.png
+   :width: 400
+   :alt: routed partition
+
+The routed top, with M8 and M9 hidden, and the routed partition: its two
+2x2 bank clusters in the north corners, the interpolator between them, and
+its pins on the south edge, which faces the spine (``make
+routed-pictures``, layouts of commit ad1956f).
 
 All 656 signal pins are on M4 on the die's west and east edges, between y = 172.0 and 248.0 um,
 which is the spine less 2 um at each side. The west edge holds the fill input with ``fill_ready``,
@@ -233,15 +244,15 @@ spine        8.896     178.89 to 187.78, 205.55 to 214.45, 232.22 to 241.11
 north row    18.944    268.86 to 287.81, 325.53 to 344.47, 382.19 to 401.14
 ===========  ========  ===================================================
 
-The widths are a ninth of the row height rounded up to whole M6 tracks (0.064 um). On the fourth
+The widths are a ninth of the row height rounded up to whole M6 tracks (0.064 um). On the release
 layout the floorplan check found 33.6% of the M6 tracks free in each partition row and 34.0% in
-the spine (``make check-floorplan-top``, top_signoff_5).
+the spine (``make check-floorplan-top``, make_signoff_1).
 
 The supply enters from a bump array over the whole die, with 16-um pads on a 50-um pitch, columns
 at x = 25 to 775 um and VDD and VSS on alternate rows. A VDD row runs along the middle of the
 spine, and each partition, mirrored or not, sees the same 16 bumps (8 of each net). Each pad
 covers two or three M9 straps of its net. ``make bumps LEVEL=mme_top`` writes the full table
-(fourth layout, top_signoff_5):
+(make_signoff_1):
 
 =====  ============================  =============  =====
 net    rows (y, um)                  bumps per row  bumps
@@ -255,16 +266,18 @@ The supply is 0.7 V. Power is that of the peak workload at TT in the functional 
 =====================  ========  ========  =================================
 level                  power     current   run
 =====================  ========  ========  =================================
-``mme_part``, each     40.58 mW  58.0 mA   signoff_partition_4
-cluster                332.7 mW  475 mA    top_signoff_5
-top cells alone        8.0 mW    11 mA     top_signoff_5
-cluster, fifth layout  333.2 mW  476 mA    top_route_5, fifth
+``mme_part``, each     40.58 mW  58.0 mA   signoff_partition_5
+cluster                333.2 mW  476 mA    top_signoff_7
+top cells alone        8.6 mW    12 mA     top_signoff_7
 =====================  ========  ========  =================================
 
-The sixth layout's power has not been measured. The grid is sized for a static drop of 3% of VDD
-at 1.25 times the peak, 415.8 mW for the cluster, of which 1.25% is the partition's and 1.75% the
-top's. The partition's drop is 0.89% (6.2 mV, signoff_partition_4), and the top's reads 1.62% on
-VDD and 1.17% on VSS in the sign-off analysis (top_signoff_5), where VDD is open (see below).
+The grid is sized for a static drop of 3% of VDD at 1.25 times the peak,
+416.6 mW for the cluster, of which 1.25% is the partition's and 1.75% the
+top's. The partition's drop is 0.85% (5.96 mV, signoff_partition_5), and
+the top's reads 1.62% on VDD and 1.17% on VSS in the sign-off analysis
+(top_signoff_7), where VDD is open (see below). Every partition instance in
+its top context stays under 1.46% on VDD and 1.52% on VSS at 1.25 times the
+peak (``make check-ir``, make_signoff_1).
 
 Estimates
 ---------
@@ -272,28 +285,27 @@ Estimates
 The SRAM ``fakeram_256x64`` has a typical timing view only. The constraints derate its arcs by 10%
 either way in place of corners, and its 218-ps read is timed as up to 240 ps. Paths into or out
 of the banks are therefore estimates, among them the partition's worst hold
-(+2.3 ps at FF, write data into a bank, signoff_partition_4) and the cluster's flat hold at FF
-(+2.4 ps on the same path, top_route_5, sixth). Power counts each bank at 2.5 mW, reading in every
+(+2.3 ps at FF, write data into a bank, signoff_partition_5) and the cluster's flat hold at FF
+(+2.4 ps on the same path, make_signoff_1). Power counts each bank at 2.5 mW, reading in every
 cycle, which makes the power and drop figures estimates as well. The SRAM's GDS cell is empty,
 since the kit has no layout for it.
 
 The top's sign-off times each partition by its abstract and timing models. Its slack, its port
 budgets and reference registers, the arrival at the partitions' clock pins, its power (each
-partition counted at the 40.58 mW of signoff_partition_4) and its drop rest on those models. The
-flat checks of the sixth layout time the full netlists and parasitics of both levels instead, and
+partition counted at the 40.58 mW of signoff_partition_5) and its drop rest on those models. The
+flat checks of the release layouts time the full netlists and parasitics of both levels instead, and
 they pass too (+7.5 ps of setup at SS, +2.4 ps of hold at FF). Activity for power comes from a
 simulation without cell delays and leaves glitch power out.
 
 Open items
 ----------
 
-- The sixth layout has no whole sign-off run yet, so the top is not signed off. Its power, drop,
-  DRC, LVS and gate-level runs, and the project's scan, reset and memory test checks, are those of
-  the fourth layout (top_signoff_5).
-- The top's hand-off views are not written, since ``make handoff`` takes only a layout that has
-  a whole sign-off run of its own. The reference registers above come from the sixth layout's
-  ``--only`` run.
-- The top's VDD drop in the sign-off analysis, 1.62% against 1.4% (top_signoff_5). The analysis
-  takes each partition's current at one node per M6 pin. The project's analysis with the current
-  at all landings of M7 on the partitions' M6 (``make ir-landings``, ``make check-ir``) stands in,
-  and its figures are kept in the sign-off pending list.
+- The top is not signed off. Its sign-off analysis reads a VDD drop of
+  1.62% against 1.4% (top_signoff_7), because it takes each partition's
+  current at the centre of each M6 pin, 2.5 um of M6 from the nearest
+  landing. With the current at all landings of M7 on the partitions' M6 the
+  top drops 2.1 to 2.2 mV there (``make ir-landings``), and the
+  per-instance check (``make check-ir``) stands in. The item stays in the
+  sign-off pending list with a reason that starts with ``tool:``.
+- The fill and job input registers are clocked in every idle cycle with
+  their port ready, an estimated 0.55 to 0.8 mW (design review G5).

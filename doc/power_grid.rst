@@ -96,9 +96,9 @@ command measures it.
 =====================  ========  ========  ===================  ===================
 level                  power     current   current x 1.25       run
 =====================  ========  ========  ===================  ===================
-``mme_part``, each     40.58 mW  58.0 mA   72.5 mA              signoff_partition_4
-top cells              8.0 mW    11.4 mA   14.3 mA              top_signoff_5
-cluster                332.7 mW  475 mA    594 mA               top_signoff_5
+``mme_part``, each     40.58 mW  58.0 mA   72.5 mA              signoff_partition_5
+top cells              8.6 mW    12.3 mA   15.4 mA              top_signoff_6
+cluster                333.2 mW  476 mA    595 mA               top_signoff_6
 =====================  ========  ========  ===================  ===================
 
 Drop budget
@@ -144,8 +144,8 @@ for each landing, so that every landing takes an equal share. With the
 abstract unchanged, the same analysis first reproduces the sign-off figures
 (11.33 mV and 8.22 mV, ``make ir-calibrate``). With the current at the
 landings, the top's drop at the partitions is 2.06 to 2.21 mV on VDD and
-2.45 to 2.54 mV on VSS, and at its own cells 3.5 mV and 3.8 mV (layout of
-top_signoff_5). The sign-off item for the top's VDD drop stays in
+2.45 to 2.54 mV on VSS (layouts of top_signoff_5 and top_signoff_6, whose
+grids and powers are the same but for the top's own cells). The sign-off item for the top's VDD drop stays in
 ``signoff/pending`` with a reason that starts with ``tool:``, and the
 per-instance check below stands in for it.
 
@@ -159,22 +159,56 @@ of 0.7 V on both rails. The top's own cells are held to the same 3%.
 =============  ================  ================  ====================================
 instance       VDD at 1.25 x     VSS at 1.25 x     run
 =============  ================  ================  ====================================
-partitions     1.48 to 1.50%     1.54 to 1.56%     top_signoff_5, signoff_partition_4
-top cells      0.63%             0.68%             top_signoff_5
+``u_part0``    1.44%             1.51%             make_signoff_1
+``u_part1``    1.44%             1.50%             make_signoff_1
+``u_part2``    1.44%             1.50%             make_signoff_1
+``u_part3``    1.43%             1.50%             make_signoff_1
+``u_part4``    1.46%             1.52%             make_signoff_1
+``u_part5``    1.46%             1.52%             make_signoff_1
+``u_part6``    1.46%             1.52%             make_signoff_1
+``u_part7``    1.45%             1.52%             make_signoff_1
+top cells      0.75%             0.82%             make_signoff_1
 =============  ================  ================  ====================================
 
-The partition's own share in these figures (6.2 mV) comes from its run fed
-at the former 10-um landings. Its sign-off configuration now names the 5-um
-landings.
+Each partition figure is the top's drop at its landings (2.06 to 2.21 mV
+on VDD, 2.45 to 2.54 mV on VSS) plus the partition's own (5.96 and 5.97
+mV, ``signoff_partition_5``), times 1.25.
+
+Drop maps
+---------
+
+``make ir-pictures`` draws the maps below from the solvers' voltage files
+at 1.25 times the peak, each to full scale at its level's share of the
+budget (1.75% for the top, 1.25% for the partition). In the top's maps
+every partition is coloured by the top's drop at its own landings, and the
+spine by the sign-off analysis's drop at its cells (top_signoff_6). The
+partition's maps come from its own run (signoff_partition_5).
+
+.. image:: images/ir_mme_top_VDD.png
+   :width: 420
+   :alt: top, VDD drop
+
+.. image:: images/ir_mme_top_VSS.png
+   :width: 420
+   :alt: top, VSS drop
+
+.. image:: images/ir_mme_part_VDD.png
+   :width: 320
+   :alt: partition, VDD drop
+
+.. image:: images/ir_mme_part_VSS.png
+   :width: 320
+   :alt: partition, VSS drop
 
 Measured drop
 -------------
 
-=====================================  ==============  ==============  =======================
-layout                                 VDD             VSS             run
-=====================================  ==============  ==============  =======================
-M8, M9 1.6 um on 25 um; M7 on 10 um    4.29%           4.67%           top_signoff
-M8, M9 2 um on 6 um; M7 on 10 um       1.30%           2.25%           top_route_3, top_signoff_2
-M8, M9 2 um on 6 um; M7 on 5 um        1.62%           1.17%           top_signoff_3 to _5
-partition alone                        0.89% (both rails at most)      signoff_partition_4
-=====================================  ==============  ==============  =======================
+=====================================  ========  ========  ============================
+layout                                 VDD       VSS       run
+=====================================  ========  ========  ============================
+M8, M9 1.6 um on 25 um; M7 on 10 um    4.29%     4.67%     top_signoff
+M8, M9 2 um on 6 um; M7 on 10 um       1.30%     2.25%     top_route_3, top_signoff_2
+M8, M9 2 um on 6 um; M7 on 5 um        1.62%     1.17%     top_signoff_3 to _7
+partition, fed at the 10-um landings   0.89%     0.89%     signoff_partition_4
+partition, fed at the 5-um landings    0.852%    0.853%    signoff_partition_5
+=====================================  ========  ========  ============================

@@ -42,4 +42,7 @@ top_signoff_4          e5bd3b7   mme_top   sign-off    -7.0    -7     +1.9    --
 top_signoff_5          c6fc1ee   mme_top   sign-off    -7.0    -7     +1.9    --        0    4,886    --
 top_route_5 (fifth)    8552a65+  mme_top   timing      +15.5   0      +10.1   --        --   --       --
 top_route_5 (sixth)    b649d9c   mme_top   timing      +17.6   0      +3.7    --        --   --       --
+signoff_partition_5    ad1956f   mme_part  sign-off    +26.7   0      +2.3    --        0    18,360   56.8%
+top_signoff_6          ad1956f   mme_top   sign-off    +17.6   0      +3.7    --        0    4,932    --
+top_signoff_7          ad1956f   mme_top   sign-off    +17.6   0      +3.7    --        0    4,932    --
 =====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
