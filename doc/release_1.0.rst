@@ -33,7 +33,8 @@ On the release layouts (``runs/make_signoff_1.rst``):
 ============================  ===============================================
 run                           result
 ============================  ===============================================
-partition, whole sign-off     SIGNOFF PASS (signoff_partition_5)
+partition, whole sign-off     SIGNOFF PASS (signoff_partition_5), and with
+                              the release bars (release_partition_1)
 top, whole sign-off           SIGNOFF OPEN, the VDD drop open as a ``tool:``
                               item (top_signoff_7)
 flat timing, both modes       setup +7.5 ps (SS), hold +2.4 ps (FF)
@@ -47,7 +48,8 @@ hand-off views                timed equal to sign-off within 0.1 ps
 ============================  ===============================================
 
 The bench, coverage (99.1% lines, 98.9% branches) and mutants (30 of 30,
-20 of 20) ran within the whole sign-off runs and in CI.
+20 of 20) ran within the whole sign-off runs and in CI. The top was not run
+with the release bars, which allow no open item.
 
 Open
 ----

@@ -45,4 +45,5 @@ top_route_5 (sixth)    b649d9c   mme_top   timing      +17.6   0      +3.7    --
 signoff_partition_5    ad1956f   mme_part  sign-off    +26.7   0      +2.3    --        0    18,360   56.8%
 top_signoff_6          ad1956f   mme_top   sign-off    +17.6   0      +3.7    --        0    4,932    --
 top_signoff_7          ad1956f   mme_top   sign-off    +17.6   0      +3.7    --        0    4,932    --
+release_partition_1    ad1956f   mme_part  release     +26.7   0      +2.3    --        0    18,360   56.8%
 =====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
