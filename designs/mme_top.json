@@ -78,6 +78,7 @@
       "+test=corner",
       "+test=reset_clk",
       "+test=reset_hclk",
+      "+test=reset_request",
       "+test=bist"
     ]
   },
