@@ -52,7 +52,8 @@ SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 SYNTH_LEAK_PRICE = 0.04
 
 FLOORPLAN_SCRIPTS = $(wildcard flow/$(LEVEL)/outline.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/macros.tcl \
-  flow/$(LEVEL)/partitions.tcl flow/$(LEVEL)/pdn.tcl) flow/scan_swap.tcl flow/corridors.tcl
+  flow/$(LEVEL)/partitions.tcl flow/$(LEVEL)/pdn.tcl flow/$(LEVEL)/supply_pins.tcl) flow/scan_swap.tcl flow/corridors.tcl \
+  flow/landings.tcl
 PLACE_SCRIPTS = flow/$(LEVEL)/scan_stitch.tcl flow/scan_chains.tcl flow/repair_placed.tcl \
   $(wildcard flow/$(LEVEL)/repair_placed.tcl)
 CTS_SCRIPTS = $(wildcard flow/$(LEVEL)/before_tree.tcl flow/$(LEVEL)/after_tree.tcl)
@@ -246,10 +247,3 @@ include tools/tools.mk
 include scripts/checks.mk
 include tools/checks_tools.mk
 include tools/handoff.mk
-
-# the partition's drop-analysis sources at the top's M7 landings, written into its sign-off
-# configuration
-.PHONY: part-power-sources
-part-power-sources:
-	python3 scripts/part_power_sources.py --def $(BUILD)/mme_top/final/mme_top.def \
-	  --lef $(BUILD)/mme_part/abstract/mme_part.lef --toml signoff/mme_part.toml

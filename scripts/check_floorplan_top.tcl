@@ -40,6 +40,21 @@ proc result {ok text} {
 }
 proc um {value} { ord::dbu_to_microns $value }
 
+# a master's box in the die, for the orientations that the floorplans use
+proc placed {inst box} {
+  set bounds [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient eq "R0"} {
+    return [list [expr {[$bounds xMin] + [$box xMin]}] [expr {[$bounds yMin] + [$box yMin]}] \
+      [expr {[$bounds xMin] + [$box xMax]}] [expr {[$bounds yMin] + [$box yMax]}]]
+  }
+  if {$orient eq "MX"} {
+    return [list [expr {[$bounds xMin] + [$box xMin]}] [expr {[$bounds yMax] - [$box yMax]}] \
+      [expr {[$bounds xMin] + [$box xMax]}] [expr {[$bounds yMax] - [$box yMin]}]]
+  }
+  give_up "[$inst getName] stands $orient"
+}
+
 # cells by kind
 set physical {^(TAPCELL|FILLER|DECAP)}
 set cell_area 0.0
@@ -120,7 +135,6 @@ foreach bterm [$block getBTerms] {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq "mme_part"} continue
-  set transform [$inst getTransform]
   set boxes {}
   foreach box [$master getObstructions] { lappend boxes $box }
   foreach mterm [$master getMTerms] {
@@ -130,9 +144,8 @@ foreach inst [$block getInsts] {
   }
   foreach box $boxes {
     if {[$box getTechLayer] ne $m6} continue
-    set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    $transform apply $rect
-    lappend metal [list [$rect yMin] [$rect yMax] [$rect xMin] [$rect xMax]]
+    lassign [placed $inst $box] left bottom right top
+    lappend metal [list $bottom $top $left $right]
   }
 }
 
@@ -281,6 +294,47 @@ if {$level eq "mme_part"} {
   set missing [concat [unmatched [lindex $lined_up 0] [lindex $lined_up 1]] [unmatched [lindex $lined_up 1] [lindex $lined_up 0]]]
   result [expr {![llength $missing]}] \
     "corridors at the same heights in both rows of partitions[expr {[llength $missing] ? ", not [show $missing] um above the row's edge" : ""}]"
+
+  # a V6 via of the top's M7 on every supply pin of every partition
+  set vias {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        if {[[$via getBottomLayer] getName] ne "M6" || [[$via getTopLayer] getName] ne "M7"} continue
+        dict lappend vias "$net_name [expr {([$box xMin] + [$box xMax]) / 2}]" [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  set pins 0
+  set bare {}
+  foreach inst $partitions {
+    foreach net_name {VDD VSS} {
+      set mterm [[$inst getMaster] findMTerm $net_name]
+      if {$mterm eq "NULL"} { give_up "the partition has no pin $net_name" }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "M6"} continue
+          lassign [placed $inst $box] left bottom right top
+          set key "$net_name [expr {($left + $right) / 2}]"
+          incr pins
+          set found 0
+          foreach y [expr {[dict exists $vias $key] ? [dict get $vias $key] : {}}] {
+            if {$y > $bottom && $y < $top} { set found 1; break }
+          }
+          if {!$found} {
+            lappend bare [format "%s %s at (%.3f, %.3f)" [$inst getName] $net_name \
+              [um [expr {($left + $right) / 2}]] [um [expr {($bottom + $top) / 2}]]]
+          }
+        }
+      }
+    }
+  }
+  if {!$pins} { give_up "the partitions have no M6 supply pin" }
+  result [expr {![llength $bare]}] [format "%d partition supply pins, %d without a V6 via from M7%s" $pins [llength $bare] \
+    [expr {[llength $bare] ? ": [join [lrange $bare 0 3] {; }]" : ""}]]
 
   # the spine's own corridors
   set edges [lsort -integer [concat {*}[lmap {y members} $rows { set box [[lindex $members 0] getBBox]; list [$box yMin] [$box yMax] }]]]

@@ -80,11 +80,11 @@ $(BIST_DIR)/own.v: $(CHECK_CELL_MODELS) FORCE
 	@python3 scripts/cell_models.py --cells $(CHECK_CELL_MODELS) --own mme_part fakeram_256x64 \
 	  --output $@ $(CHECK_PART_NETLIST) $(CHECK_TOP_NETLIST) || { echo "BIST FAIL cell models"; exit 1; }
 
-# static IR drop of the top with each partition's current taken at all of its M7-to-M6 landings.
-# The sign-off's analysis takes a partition's current at the centre of each M6 pin rectangle, up
-# to 2.5 um of M6 away from the nearest landing. The landing analysis cuts every strap of a copy of
-# the partition LEF into one pin per landing, so that each landing takes an equal share. The
-# calibration run reads the LEF unchanged and must give the sign-off's worst nodes.
+# static IR drop of the top with each partition's current taken at its M7-to-M6 landings. The
+# partition's supply pins are those landings, a rectangle each. The landing analysis first checks
+# that every rectangle has an M7 stripe and a V6 via over it in all eight placements, and makes each
+# a pin of its own, so that each landing takes an equal share. The calibration run reads the LEF
+# unchanged and must give the sign-off's worst nodes.
 IR_OWN = $(BUILD)/ir_own
 # the layouts the sign-off runs read, which the top's own flow may have replaced since
 IR_TOP_DEF ?= $(SIGNOFF_OUT)/mme_top/layout/final.def
@@ -96,7 +96,7 @@ IR_LANDINGS = $(IR_OWN)/landings
 IR_INPUTS = $(IR_TOP_DEF) $(CHECK_PART_LEF) $(IR_BUMPS) $(IR_TOP_SIGNOFF)/report.json \
   $(IR_PART_SIGNOFF)/report.json $(IR_TOP_SIGNOFF)/power/instances.tsv
 
-.PHONY: ir-calibrate ir-landings ir-landings-run ir-injection ir-maps
+.PHONY: ir-calibrate ir-landings ir-landings-run ir-maps
 
 # both rails side by side on two threads each: $(1) folder, $(2) partition LEF
 define ir_solve
@@ -141,14 +141,6 @@ ir-landings-run:
 	  --lef $(IR_LANDINGS)/mme_part.lef --top-def $(IR_TOP_DEF) --part-report $(IR_PART_SIGNOFF)/report.json \
 	  --run landings --output $(IR_LANDINGS)/drops.json
 
-# where the sign-off's analysis takes each partition's current, and what the M6 between it and the
-# landings drops
-ir-injection:
-	@python3 scripts/ir_injection.py --ir $(IR_TOP_SIGNOFF)/ir --lef $(CHECK_PART_LEF) --top-def $(IR_TOP_DEF) \
-	  --part-report $(IR_PART_SIGNOFF)/report.json --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  --rules $(PLATFORM_DIR)/rcx_patterns.rules \
-	  --rc $(PLATFORM_DIR)/setRC.tcl --report $(IR_OWN)/injection.txt
-
 # drop maps of both rails and levels at 1.25 times the power, titled with the sign-off runs named in
 # IR_RUN (the top) and IR_PART_RUN (the partition), each scaled to its level's share of the budget
 ir-maps: ir-landings
@@ -162,8 +154,14 @@ ir-maps: ir-landings
 	done; exit $$status
 
 # drop of every partition instance (the top's at its landings plus its own) and of the top's logic,
-# at 1.25 times the peak power
+# at 1.25 times the peak power, once the sign-off analysis's own files show every partition terminal
+# on a landing
 check-ir: ir-landings
+	@python3 scripts/ir_landings.py report --ir $(IR_TOP_SIGNOFF)/ir --table $(IR_LANDINGS)/straps.json \
+	  --lef $(CHECK_PART_LEF) --top-def $(IR_TOP_DEF) --part-report $(IR_PART_SIGNOFF)/report.json \
+	  --run sign-off --terminals one --output $(IR_OWN)/signoff_landings.json > $(IR_OWN)/signoff_landings.log \
+	  || { cat $(IR_OWN)/signoff_landings.log; exit 1; }
+	@echo "ir_landings: the sign-off analysis takes every partition's current at its pins, one at each landing"
 	@python3 scripts/ir_instances.py --top-ir $(IR_TOP_SIGNOFF)/ir --part-ir $(IR_PART_SIGNOFF)/ir \
 	  --landings $(IR_LANDINGS)/drops.json --report $(IR_TOP_SIGNOFF)/report.json --platform $(PLATFORM_DIR)
 

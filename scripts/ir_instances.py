@@ -134,8 +134,9 @@ def main():
         return 2
 
     print(f"supply {supply} V at {corner}, drops scaled by {arguments.scale} to the peak power, limit {arguments.limit_pct}%")
-    print(f"partition instances at their landings from the run {run}; node: the sign-off's figure at its one current node")
-    print(f"{'instance':<12} {'rail':<4} {'top mV':>8} {'own mV':>8} {'peak mV':>8} {'peak %':>7} {'node mV':>8}  result")
+    print(f"partition instances at their landings from the run {run}; sign-off: the top's sign-off figure at the "
+          f"partition's supply pins")
+    print(f"{'instance':<12} {'rail':<4} {'top mV':>8} {'own mV':>8} {'peak mV':>8} {'peak %':>7} {'sign-off':>8}  result")
     failures = []
     for name, rail, top, own, node, where in rows:
         peak = arguments.scale * (top + own)

@@ -146,79 +146,58 @@ def to_top(x, y, origin, size):
     raise CannotRun(f"placement orientation {orient} is not handled")
 
 
-def landings_of(rect, origin, size, stripes, vias):
-    """x of each landing on one pin rectangle, in the partition's frame: an M7 stripe of the net that
-    crosses the rectangle and a V6 via where it does."""
+def landing_at(rect, origin, size, stripes, vias):
+    """Whether one pin rectangle is a landing: an M7 stripe of the net runs over its whole width, and
+    a V6 via stands at its centre. Returns the verdict and the number of stripes that cross it."""
     x1, y1, x2, y2 = rect
-    centre_y = (y1 + y2) // 2
-    found = []
-    missing = []
+    centre = to_top((x1 + x2) // 2, (y1 + y2) // 2, origin, size)
+    crossing = 0
+    covered = False
     for x_top, low, high, width in stripes:
         x_local = x_top - origin[0] if origin[2] in ("N", "FS") else origin[0] + size[0] - x_top
-        if not (x1 <= x_local - width // 2 and x_local + width // 2 <= x2):
+        if x_local + width // 2 <= x1 or x_local - width // 2 >= x2 or not low <= centre[1] <= high:
             continue
-        top_x, top_y = to_top(x_local, centre_y, origin, size)
-        if not low <= top_y <= high:
-            continue
-        if (top_x, top_y) in vias:
-            found.append(x_local)
-        else:
-            missing.append(x_local)
-    return sorted(found), sorted(missing)
-
-
-def pieces(xs, rect):
-    """A piece of the strap per landing, centred on it and reaching half way to the nearer neighbour,
-    so that pieces on an even pitch abut."""
-    if len(xs) < 2:
-        raise CannotRun("a strap with a single landing cannot be cut by its pitch")
-    out = []
-    for index, x in enumerate(xs):
-        neighbours = xs[max(0, index - 1):index] + xs[index + 1:index + 2]
-        half = min(abs(x - other) for other in neighbours) // 2
-        out.append((x - half, rect[1], x + half, rect[3]))
-    return out
+        crossing += 1
+        covered |= x_local - width // 2 <= x1 and x2 <= x_local + width // 2
+    return covered and centre in vias, crossing
 
 
 def cut_lef(arguments):
+    """The partition's supply pins are drawn at the landings of the top's M7, a rectangle each. Every
+    rectangle must be one, in every placement, or the analyses would feed the partition elsewhere."""
     text = read_text(arguments.lef, "partition LEF")
     width, height, pins = lef_pins(text, arguments.lef)
     placements, stripes, vias = def_layout(arguments.top_def)
 
     table = {"split": arguments.split, "rails": {}}
     for rail, pin in pins.items():
-        per_instance = {}
         for name, origin in sorted(placements.items()):
-            xs = []
             for rect in pin["rects"]:
-                found, missing = landings_of(rect, origin, (width, height), stripes[rail], vias[rail])
-                if missing:
-                    raise CannotRun(f"{rail} {name}: {UPPER_LAYER} crosses the strap at y {(rect[1] + rect[3]) / 2e3:.3f} "
-                                    f"without a {CUT_LAYER} via at x {', '.join(f'{x / 1e3:.3f}' for x in missing)}")
-                if not found:
-                    raise CannotRun(f"{rail} {name}: no landing on the strap at y {(rect[1] + rect[3]) / 2e3:.3f}")
-                xs.append(found)
-            per_instance[name] = xs
-        reference = next(iter(per_instance.values()))
-        for name, xs in per_instance.items():
-            if xs != reference:
-                raise CannotRun(f"{rail}: {name} has other landings than the first partition, so one cut LEF cannot serve all")
-        straps = []
-        for rect, xs in zip(pin["rects"], reference):
-            straps.append({"rect": rect, "landings": xs, "pieces": pieces(xs, rect)})
-        table["rails"][rail] = straps
+                landed, crossing = landing_at(rect, origin, (width, height), stripes[rail], vias[rail])
+                where = f"({(rect[0] + rect[2]) / 2e3:.3f}, {(rect[1] + rect[3]) / 2e3:.3f})"
+                if crossing > 1:
+                    raise CannotRun(f"{rail} {name}: {crossing} {UPPER_LAYER} stripes cross the pin rectangle at {where}, "
+                                    f"so it is no single landing")
+                if not landed:
+                    raise CannotRun(f"{rail} {name}: the pin rectangle at {where} has no {UPPER_LAYER} stripe over it "
+                                    f"with a {CUT_LAYER} via")
+        straps = defaultdict(list)
+        for rect in pin["rects"]:
+            straps[(rect[1], rect[3])].append(rect)
+        table["rails"][rail] = [
+            {"rect": [min(r[0] for r in rects), low, max(r[2] for r in rects), high],
+             "landings": sorted((r[0] + r[2]) // 2 for r in rects), "pieces": sorted(rects)}
+            for (low, high), rects in sorted(straps.items())]
 
     for rail, straps in table["rails"].items():
+        if arguments.split != "pins":
+            break
         use = "POWER" if RAILS[rail] == "power" else "GROUND"
         every = [piece for strap in straps for piece in strap["pieces"]]
-        if arguments.split == "pieces":
-            body = "".join(f"        RECT  {x1 / 1e3:.3f} {y1 / 1e3:.3f} {x2 / 1e3:.3f} {y2 / 1e3:.3f} ;\n" for x1, y1, x2, y2 in every)
-            block = f"  PIN {rail}\n    DIRECTION INOUT ;\n    USE {use} ;\n    PORT\n      LAYER {STRAP_LAYER} ;\n{body}    END\n  END {rail}\n"
-        else:
-            block = "".join(
-                f"  PIN {rail}_L{index:04d}\n    DIRECTION INOUT ;\n    USE {use} ;\n    PORT\n      LAYER {STRAP_LAYER} ;\n"
-                f"        RECT  {x1 / 1e3:.3f} {y1 / 1e3:.3f} {x2 / 1e3:.3f} {y2 / 1e3:.3f} ;\n    END\n  END {rail}_L{index:04d}\n"
-                for index, (x1, y1, x2, y2) in enumerate(every))
+        block = "".join(
+            f"  PIN {rail}_L{index:04d}\n    DIRECTION INOUT ;\n    USE {use} ;\n    PORT\n      LAYER {STRAP_LAYER} ;\n"
+            f"        RECT  {x1 / 1e3:.3f} {y1 / 1e3:.3f} {x2 / 1e3:.3f} {y2 / 1e3:.3f} ;\n    END\n  END {rail}_L{index:04d}\n"
+            for index, (x1, y1, x2, y2) in enumerate(every))
         text = text.replace(pins[rail]["block"], block, 1)
 
     Path(arguments.output).parent.mkdir(parents=True, exist_ok=True)
@@ -226,10 +205,9 @@ def cut_lef(arguments):
     Path(arguments.table).write_text(json.dumps(table, indent=1) + "\n")
     for rail, straps in table["rails"].items():
         count = sum(len(strap["landings"]) for strap in straps)
-        ends = [(strap["pieces"][0][0], strap["pieces"][-1][2]) for strap in straps]
-        print(f"ir_landings: {rail} {len(straps)} straps, {count} landings, pieces from x {min(e[0] for e in ends) / 1e3:.3f} "
-              f"to {max(e[1] for e in ends) / 1e3:.3f} (pin rectangles {straps[0]['rect'][0] / 1e3:.3f} to "
-              f"{straps[0]['rect'][2] / 1e3:.3f}), split as {arguments.split}")
+        print(f"ir_landings: {rail} {count} pins, each on a landing in all {len(placements)} placements, on "
+              f"{len(straps)} straps, x {min(s['rect'][0] for s in straps) / 1e3:.3f} to "
+              f"{max(s['rect'][2] for s in straps) / 1e3:.3f}, written as {arguments.split}")
     return 0
 
 
@@ -253,9 +231,11 @@ def read_voltages(path):
     return rows
 
 
-def via_currents(path, points):
-    """Current through the V6 via at each landing, keyed by its M6 node."""
+def via_currents(path, points, boxes):
+    """Current through the V6 via at each landing, keyed by its M6 node, and the V6 current into any
+    partition's box elsewhere."""
     found = defaultdict(float)
+    elsewhere = defaultdict(float)
     try:
         stream = open(path)
     except OSError as error:
@@ -273,9 +253,15 @@ def via_currents(path, points):
                 amperes = float(fields[6])
             except (ValueError, IndexError):
                 raise CannotRun(f"{path} line {number}: cannot read '{line.strip()}'")
-            if fields[3] == UPPER_LAYER and node in points:
+            if fields[3] != UPPER_LAYER:
+                continue
+            if node in points:
                 found[node] += amperes
-    return found
+                continue
+            for name, (x1, y1, x2, y2) in boxes.items():
+                if x1 <= node[0] <= x2 and y1 <= node[1] <= y2:
+                    elsewhere[name] += abs(amperes)
+    return found, elsewhere
 
 
 def report(arguments):
@@ -293,7 +279,7 @@ def report(arguments):
     expected = power / arguments.supply
 
     result = {"supply": arguments.supply, "split": table["split"], "run": arguments.run, "instances": {}, "top": {}}
-    lines = [f"run {arguments.run}: partition current split as {table['split']}, {1e3 * expected:.3f} mA each",
+    lines = [f"run {arguments.run}: {1e3 * expected:.3f} mA a partition",
              "",
              f"{'instance':<9} {'rail':<4} {'landings':>8} {'carrying':>8} {'terminals':>9} {'V6 mA min':>9} {'mean':>7} "
              f"{'max':>7} {'sum mA':>7} {'landing mV':>10} {'at x, y':>18}"]
@@ -306,7 +292,8 @@ def report(arguments):
                 y = (strap["rect"][1] + strap["rect"][3]) // 2
                 for x in strap["landings"]:
                     points[to_top(x, y, origin, (width, height))] = name
-        currents = via_currents(Path(arguments.ir, f"{rail}.current.csv"), points)
+        boxes = {name: (origin[0], origin[1], origin[0] + width, origin[1] + height) for name, origin in placements.items()}
+        currents, elsewhere = via_currents(Path(arguments.ir, f"{rail}.current.csv"), points, boxes)
         partition_rows = defaultdict(list)
         top_worst = None
         for name, terminal, x, y, volts in rows:
@@ -325,11 +312,19 @@ def report(arguments):
             count = sum(1 for owner in points.values() if owner == name)
             carrying = sum(1 for amperes in mine if amperes > 0)
             worst = max(partition_rows[name])
-            # with a pin per landing every terminal of the voltage file must stand on a landing
+            # With a pin for each landing every terminal of the voltage file stands on one. With the
+            # abstract's own pins, one for each net, the solver reports the pin's common node once.
             placed = sum(1 for _, x, y, _ in partition_rows[name] if (round(1000 * x), round(1000 * y)) in points)
-            if table["split"] == "pins" and placed != count:
-                raise CannotRun(f"{rail} {name}: {placed} of {len(partition_rows[name])} terminals stand on one of "
-                                f"its {count} landings")
+            terminals = count if arguments.terminals == "each" else 1
+            if len(partition_rows[name]) != terminals or (arguments.terminals == "each" and placed != count):
+                raise CannotRun(f"{rail} {name}: {len(partition_rows[name])} terminals in the voltage file, {placed} "
+                                f"of them on its {count} landings, where {terminals} are expected")
+            if elsewhere[name] > 0:
+                raise CannotRun(f"{rail} {name}: {1e3 * elsewhere[name]:.4f} mA enter the partition through "
+                                f"{CUT_LAYER} vias off its landings")
+            if abs(sum(mine) - expected) > 0.01 * expected:
+                raise CannotRun(f"{rail} {name}: its landings carry {1e3 * sum(mine):.3f} mA, not the partition's "
+                                f"{1e3 * expected:.3f} mA")
             result["instances"].setdefault(name, {})[rail] = {
                 "landing_drop": worst[0], "x": worst[1], "y": worst[2], "terminals": len(partition_rows[name]),
                 "on_landings": placed, "landings": count, "carrying": carrying, "via_sum": sum(mine),
@@ -349,7 +344,8 @@ def report(arguments):
     lines.append("")
     lines.append("landings: V6 landings of the net on the partition's straps; carrying: those whose via carries current;")
     lines.append("terminals: the partition's terminals in the voltage file that stand on a landing, of all of them;")
-    lines.append("V6 mA: via current per landing; landing mV: the worst partition terminal in the voltage file.")
+    lines.append("V6 mA: via current per landing; landing mV: the worst partition terminal in the voltage file,")
+    lines.append("which with the abstract's own pins is the node that joins all of a net's landings.")
     text = "\n".join(lines) + "\n"
     Path(arguments.output).write_text(json.dumps(result, indent=1) + "\n")
     Path(arguments.output).with_suffix(".txt").write_text(text)
@@ -422,11 +418,11 @@ def calibrate(arguments):
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
-    lef = commands.add_parser("lef", help="a copy of the partition LEF with each supply strap cut at its landings")
+    lef = commands.add_parser("lef", help="the landings of the partition's supply pins, and a copy of its LEF")
     lef.add_argument("--lef", required=True)
     lef.add_argument("--top-def", required=True)
     lef.add_argument("--split", choices=("pieces", "pins"), default="pins",
-                     help="pieces: one pin of many rectangles; pins: one pin per landing, so each takes an equal share")
+                     help="pieces: the LEF unchanged, one pin of many rectangles; pins: one pin per landing, so each takes an equal share")
     lef.add_argument("--output", required=True)
     lef.add_argument("--table", required=True, help="the landings of each strap, as JSON")
     summary = commands.add_parser("report", help="the drop at each partition's landings from a run of ir_landings.tcl")
@@ -437,6 +433,8 @@ def main():
     summary.add_argument("--part-report", required=True)
     summary.add_argument("--supply", type=float, default=0.7)
     summary.add_argument("--run", required=True)
+    summary.add_argument("--terminals", choices=("each", "one"), default="each",
+                         help="each: the run read a pin for each landing; one: the abstract's own pins")
     summary.add_argument("--output", required=True)
     share = commands.add_parser("power", help="the partition's power, after checking the top's power table against the totals")
     share.add_argument("--top-report", required=True)

@@ -28,8 +28,8 @@ step mme_top-final make LEVEL=mme_top final || { mv "$summary.new" "$summary"; e
 step mme_top-bumps make LEVEL=mme_top bumps
 step mme_top-signoff make LEVEL=mme_top signoff-level
 
-for check in check-scan-shift check-reset-x check-gate-enables check-flat-timing check-ir \
-  check-floorplan-top check-bist-gates handoff check-handoff; do
+for check in check-scan-shift check-reset-x check-gate-enables check-flat-timing check-ir ir-calibrate \
+  check-floorplan-top check-bist-gates check-bist-gates-faults handoff check-handoff; do
   step "$check" make --no-print-directory "$check"
 done
 

@@ -9,3 +9,4 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/supply_pins.tcl

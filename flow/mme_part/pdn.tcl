@@ -17,6 +17,8 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # rails on M1 and M2, straps on M5 and M6; the top joins the M6 straps from its M7
+# Pins on M6 carry the straps to the block's edges. supply_pins.tcl then replaces the whole-strap pin
+# shapes by one at each landing.
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. corridors.tcl]
 source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] .. landings.tcl]
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -32,7 +33,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 # M7 stands on a 5-um pitch: on 10 um the VSS drop read 2.25% at the node where the partitions'
 # current is taken (the M6 straps of the partitions are fed only where M7 crosses them)
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.0 -offset 2.5
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
 # M8 and M9 are the widest straps the rules allow (2 um) at their spacing, in VDD and VSS pairs on a
 # 6-um pitch, so that two thirds of both layers carry the supply. Straps 1.6 um wide on a 25-um
 # pitch dropped over 4% of the supply on each rail. Every 16-um bump pad then covers at least two
