@@ -4,4 +4,5 @@
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+set period 943
 source [file join [file dirname [info script]] mme_part_func_layout.sdc]

@@ -1,7 +1,8 @@
-# The layout flow reads this file alone, with scan enable and test mode free, so that the shift
-# paths are repaired for hold too. The sign-off modes hold both by case analysis and then source
-# it, and the shift mode sets its own period first.
-if {![info exists period]} {
+# The layout flow reads this file alone, at the functional period with scan enable and test mode
+# free, so that the shift paths are repaired too. The sign-off modes set their own period and case
+# analysis first and then source it.
+set alone [expr {![info exists period]}]
+if {$alone} {
   set period 943
 }
 
@@ -23,9 +24,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Port budgets, as shares of the period. Scan enable and test mode get none, since both sign-off
-# modes hold them constant. In layout their paths at the functional period would only cost
-# buffers on the clock gates' test enables, while the shift paths behind them are still repaired.
+# port budgets as shares of the period, none for test mode, which reaches no logic
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [get_ports -filter "direction == input" {rst_n job_* fill_* res_* bist_* scan_in*}]
@@ -33,3 +32,14 @@ set_input_delay {*}$outside -max [expr {0.55 * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {0.60 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# scan enable
+set_input_delay {*}$outside -max [expr {0.3 * $period}] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# Scan enable changes only while the tester runs the clock at the 10 ns shift period, so in layout
+# its paths are bounded by that period less its 30% budget, not by one functional period. The shift
+# mode times the same paths at 10 ns with no exception, and hold keeps the minimum of 0 here.
+if {$alone} {
+  set_max_delay [expr {0.7 * 10000}] -from [get_ports scan_en]
+}

@@ -50,9 +50,9 @@ set_input_delay {*}$fabric -min 0 $inputs
 set_output_delay {*}$fabric -max 1000 $outputs
 set_output_delay {*}$fabric -min 0 $outputs
 
-# scan and test, 30% of the chain's clock period
-# chain 33 holds the hclk registers and the others are on clk. Scan enable is timed on clk, and its
-# paths into hclk registers are crossings like any other.
+# Scan and test, 30% of the chain's clock period. Chain 33 holds the hclk registers and the others
+# are on clk. Scan enable is timed against both clocks, so that its paths into the hclk registers
+# keep their hold check.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 33} {incr chain} {
@@ -61,6 +61,8 @@ for {set chain 0} {$chain < 33} {incr chain} {
 }
 set_input_delay {*}$core -max [expr {0.3 * $core_period}] [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$fabric -max [expr {0.3 * $fabric_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core -max [expr {0.3 * $core_period}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max [expr {0.3 * $core_period}] $core_scan_out

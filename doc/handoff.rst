@@ -58,7 +58,10 @@ Constraints
 Each SDC holds the project's constraints of its mode as the timer holds them once the final layout,
 the corner's libraries and its parasitics are loaded. It sources nothing and names no file. Its
 values are in ps and fF, as its first line (``set_units``) states. The func mode holds ``scan_en``
-and ``test_mode`` low, and the shift mode holds both high with its clocks at 10 ns.
+and ``test_mode`` low. The shift mode holds ``test_mode`` high and leaves ``scan_en`` free with its
+clocks at 10 ns, so that it times the capture cycle as well as the shift. At the top its SDC
+budgets ``scan_en`` against both ``clk`` and ``hclk``, and a capture cycle may pulse only one of
+them (*Chumphon-MME integration notes*, *Scan and test*).
 
 The port budgets count from the clock pin of one register (``-reference_pin``), the one whose clock
 arrival lies nearest the mean arrival of all the registers on that clock. That register differs

@@ -50,7 +50,8 @@ mean (762 registers, limit 47.2 ps) and within 0.8 ps of the ``hclk`` mean (49 r
 ``clk`` and ``hclk`` are asynchronous and need no phase or frequency relation. Values cross between
 them through four-phase request and acknowledge handshakes with two-flop synchronizers. The
 constraints bound each crossing to one ``clk`` period without a hold check. In shift mode both
-clocks run at 10 ns and stay asynchronous, and no scan chain mixes them.
+clocks run at 10 ns and stay asynchronous, no scan chain mixes them, and a capture cycle pulses
+only one of them (see *Scan and test*).
 
 Port timing
 -----------
@@ -71,12 +72,18 @@ results            ``res_valid``, ``res_last``,           clk    380 ps    380 p
 AHB-Lite slave     ``ahb_*``, ``hresetn``                 hclk   1,000 ps  1,000 ps  40%
 scan, clk chains   ``scan_in``/``scan_out`` 0 to 32,      clk    282.9 ps  282.9 ps  30%
                    ``scan_en``, ``test_mode``
-scan, hclk chain   ``scan_in[33]``, ``scan_out[33]``      hclk   750 ps    750 ps    30%
+scan, hclk chain   ``scan_in[33]``, ``scan_out[33]``,     hclk   750 ps    750 ps    30%
+                   ``scan_en``
 every port, shift  all of the above, clocks at 10 ns      both   3,000 ps  3,000 ps  30%
 =================  =====================================  =====  ========  ========  =====
 
 Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output loaded with 10 fF in the
 constraints, and each port meets a buffer next to its pin.
+
+``scan_en`` is budgeted against both clocks, because it reaches the scan enables of the ``hclk``
+registers (chain 33 and the AHB request gate) as well as those on ``clk``. Its paths into the
+``hclk`` registers therefore keep a hold check, which the crossing constraints would otherwise
+remove.
 
 The budgets count from the clock pin of one register, the top's register whose clock arrival lies
 nearest the mean. The hand-off SDC names it with ``-reference_pin``, one SDC a corner, since the
@@ -160,14 +167,27 @@ Each partition chain holds 2,360 to 2,365 flops. On those netlists chains 0 to 2
 inverted and chains 30 to 33 do not. The hand-off netlist is the reference for pattern generation.
 
 The constraints describe two modes. In the functional mode ``scan_en`` and ``test_mode`` are held
-low, with ``clk`` at 943 ps and ``hclk`` at 2,500 ps. In the shift mode both are held high and both
-clocks run at 10 ns, where the longest chain takes 48.9 us to load. The shift passes flat at SS and
-FF on the release layouts (make_signoff_1). In test mode ``rst_n`` reaches the registers through
-the synchronizers' bypass and is timed against the mean arrival like any port. A capture cycle
-(``scan_en`` low with ``test_mode`` high) is not a mode of the constraints, and no sign-off timing
-covers it. ``scan_en`` is held constant in both modes and must change only while the clocks run
-at the shift period. The layout constraints give its paths 7 ns, the shift period less the 30% port
-budget, and no sign-off mode times them.
+low, with ``clk`` at 943 ps and ``hclk`` at 2,500 ps. In the shift mode ``test_mode`` is held high,
+``scan_en`` is left free and both clocks run at 10 ns, where the longest chain takes 48.9 us to
+load. The shift mode therefore times the shift (``scan_en`` high), the capture cycle (``scan_en``
+low, through the clock gates' test enables and the reset synchronizers' bypass) and the paths from
+``scan_en`` into every scan enable and clock gate, with setup at SS and hold at FF. In test mode
+``rst_n`` reaches the registers through the synchronizers' bypass and is timed against the mean
+arrival like any port. Layouts rebuilt with these constraints pass the shift mode at both levels
+and flat, while the release layouts miss hold by 15.5 ps at five scan enables of the partition
+timed alone (``runs/capture_timing.rst``).
+
+``scan_en`` must change only while the clocks run at the shift period, where it has the shift
+budget of every port against each clock. The layout constraints bound its paths to 7 ns, the shift
+period less that budget, instead of one ``clk`` period, and give it the same minimum of zero, so
+that layout repairs its hold (against both clocks at the top). Sign-off times the same paths at
+10 ns with no exception.
+
+Each capture cycle must pulse exactly one of ``clk`` and ``hclk``, and patterns must follow this
+protocol. The clocks stay asynchronous in test, and their mean insertions differ by 622 ps at SS
+(779.1 and 157.1 ps, top_signoff_7), so a cycle that pulsed both could take a value launched on
+``hclk`` into ``clk`` registers in the same cycle. The constraints bound the crossings in shift
+mode as in functional operation, with no hold check, which holds only under this protocol.
 
 Memory test
 -----------

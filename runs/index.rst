@@ -46,4 +46,8 @@ signoff_partition_5    ad1956f   mme_part  sign-off    +26.7   0      +2.3    --
 top_signoff_6          ad1956f   mme_top   sign-off    +17.6   0      +3.7    --        0    4,932    --
 top_signoff_7          ad1956f   mme_top   sign-off    +17.6   0      +3.7    --        0    4,932    --
 release_partition_1    ad1956f   mme_part  release     +26.7   0      +2.3    --        0    18,360   56.8%
+capture_timing (1)     95ccfbd+  mme_part  timing      +26.7   0      -15.5   --        --   --       --
+capture_timing (2)     95ccfbd+  mme_top   timing      +17.6   0      +3.7    --        --   --       --
+capture_timing (3)     95ccfbd+  mme_part  timing      +25.0   0      +5.6    --        --   --       --
+capture_timing (4)     95ccfbd+  mme_top   timing      -1.1    -1     +11.1   --        --   --       --
 =====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========

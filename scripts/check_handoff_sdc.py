@@ -21,6 +21,9 @@ KINDS = {
     "false paths": lambda line: line.startswith("set_false_path"),
     "propagated clocks": lambda line: line.startswith("set_propagated_clock"),
 }
+# clocks whose registers scan enable reaches, each of which its shift budget must name
+SCAN_CLOCKS = {"mme_part": {"clk"}, "mme_top": {"clk", "hclk"}}
+SCAN_ENABLE = "[get_ports {scan_en}]"
 NEEDED = {
     "mme_part": ("reference pins", "case analysis", "derates", "uncertainty", "propagated clocks"),
     "mme_top": ("reference pins", "case analysis", "derates", "uncertainty", "max delays", "false paths",
@@ -108,6 +111,20 @@ def main():
     for kind in KINDS:
         if counts[kind] != signoff_counts[kind]:
             failures.append(f"{counts[kind]} {kind}, where sign-off timed {signoff_counts[kind]}")
+
+    # shift mode times the capture cycle too, so scan enable is free and budgeted against its clocks
+    if arguments.mode == "shift":
+        if any(line.startswith("set_case_analysis") and line.endswith(SCAN_ENABLE) for line in ours):
+            failures.append("scan_en is held by case analysis in shift mode")
+        sides = {}
+        for line in ours:
+            clock = re.search(r"-clock \[get_clocks \{(\S+)\}\]", line)
+            if line.startswith("set_input_delay") and line.endswith(SCAN_ENABLE) and clock:
+                given = {side for side in ("min", "max") if f" -{side}" in line} or {"min", "max"}
+                sides.setdefault(clock.group(1), set()).update(given)
+        lacking = sorted(clock for clock in SCAN_CLOCKS[arguments.level] if sides.get(clock) != {"min", "max"})
+        if lacking:
+            failures.append(f"scan_en has no -min and -max budget against {', '.join(lacking)}")
 
     # the same constraints as sign-off's session held, which wrote its copy in ns
     body = in_ns([line for line in ours if line != UNITS], 1e-3)

@@ -40,7 +40,14 @@ reason = "the slave decodes only haddr[7:2], every writable register field is bi
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
+modes = ["func"]
 reason = "the core reset enters only the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so rst_n drives the reset tree directly, and the shift mode times it as a port against the mean clock arrival, bounded to one period and with its hold judged against the tree"
 
 [[crossing]]
 scheme = "reset"
