@@ -20,13 +20,17 @@ $(CHECKS)/estimate/%.spef $(CHECKS)/estimate/%.v: FORCE
 
 CHECK_ESTIMATES = $(if $(filter place,$(CHECK_STAGE)),$(CHECKS)/estimate/mme_part.spef $(CHECKS)/estimate/mme_top.spef)
 
-# flat timing of the whole cluster in each mode and corner, one session at a time beside sign-off
+# flat timing of the whole cluster in each mode and corner, one session at a time beside sign-off,
+# with the paths from scan enable into each clock's registers in shift. CHECK_SDC_DIR names another
+# folder of constraints for a trial.
+CHECK_SDC_DIR ?= constraints
 check-flat-timing: $(CHECK_SEQ_FILES) $(CHECK_ESTIMATES)
 	@mkdir -p $(CHECKS)/flat
 	@rm -f $(CHECKS)/flat/*.result
 	@$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(foreach corner,$(CHECK_CORNERS),$(call check_spef,mme_top,$(corner)) $(call check_spef,mme_part,$(corner))))
 	@for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 	  MODE=$$mode CORNER=$$corner PARASITICS=$(CHECK_PARASITICS) REPORT_DIR=$(CHECKS)/flat SEQ_LIBS=$(CHECK_SEQ_LIBS) \
+	  SDC_DIR=$(CHECK_SDC_DIR) \
 	  TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) \
 	  TOP_SPEF=$(call check_spef,mme_top,$$corner) PART_SPEF=$(call check_spef,mme_part,$$corner) \
 	  $(CHECK_LOCK) laypnr -exit scripts/flat_timing.tcl > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1 \
