@@ -20,3 +20,6 @@ report_worst_slack -min
 repair_routed_timing -setup_margin 10 -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES) -exact]
 report_worst_slack -max
 report_worst_slack -min
+
+# hold on the input ports, as sign-off reads it
+source $::env(PORT_HOLD_TCL)
