@@ -57,7 +57,7 @@ FLOORPLAN_SCRIPTS = $(wildcard flow/$(LEVEL)/outline.tcl flow/$(LEVEL)/pins.tcl 
 PLACE_SCRIPTS = flow/$(LEVEL)/scan_stitch.tcl flow/scan_chains.tcl flow/repair_placed.tcl \
   $(wildcard flow/$(LEVEL)/repair_placed.tcl)
 CTS_SCRIPTS = $(wildcard flow/$(LEVEL)/before_tree.tcl flow/$(LEVEL)/after_tree.tcl)
-ROUTE_SCRIPTS = $(wildcard flow/$(LEVEL)/route.mk) $(if $(filter mme_top,$(LEVEL)),tools/eco_routed.tcl)
+ROUTE_SCRIPTS = $(wildcard flow/$(LEVEL)/route.mk) $(if $(filter mme_top,$(LEVEL)),tools/eco_routed.tcl tools/port_hold.tcl)
 
 ifeq ($(LEVEL),mme_part)
 SYNTH_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
