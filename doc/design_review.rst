@@ -247,9 +247,12 @@ changed, and no register loaded without a valid beat is read.
        fields while ``request`` stays low. The core captures them only with
        ``request`` high, so none is executed.
      - None needed.
-     - Assertion that the request fields hold while ``request`` is high.
-       ``reset_hclk`` does not reach this case (not covered by the
-       testbench).
+     - Assertion that the request fields hold while ``request`` is high,
+       and ``reset_request``, which lowers ``hresetn`` in the first data
+       cycle of a ``CTRL`` write of 1 while jobs flow (once for one edge,
+       once for five). The write must not be done, the access in the first
+       cycle after the reset must be served, and a job not yet offered must
+       still return its result (row V7).
    * - G5
      - risk
      - The head and job input registers (398 flops) are clocked in every idle
@@ -264,3 +267,105 @@ changed, and no register loaded without a valid beat is read.
        ``fill_ready`` feeds the gate logic: new port paths.
      - None in the RTL.
      - The top's slack check and ``make check-flat-timing``
+
+Supply pins and capture timing
+------------------------------
+
+The top's sign-off drop analysis and the untimed capture cycle led to a
+third reading, of the power grid's hand-over between the levels and of the
+test modes. Each row names the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - serious
+     - The partition's abstract declared each whole M6 strap as a supply
+       pin. The top's analysis took the partition's current at the strap's
+       centre, 2.5 um of the partition's M6 from the nearest VDD landing,
+       and the partition's own analysis, fed at the landings, counted that
+       M6 again. The levels' drops did not split at the landings, and the
+       top's VDD drop read 1.62% against 1.4%.
+     - The partition's supply pins are drawn in its own database, one M6
+       rectangle at each landing of the top's M7 (798 VDD, 819 VSS), and
+       its own analysis is fed at them. The pins follow the M7 pitch and
+       offset and the column pitch in ``flow/landings.tcl``.
+     - The top's ``ir`` check in its whole run, ``make check-ir`` (all
+       current enters at the landings), and the top's floorplan check,
+       which fails on a pin without a V6 via (seen with the M7 offset
+       moved)
+   * - V2
+     - moderate
+     - The per-instance drop check, the landing analysis and its
+       calibration read the abstract as one pin a strap and cut each strap
+       at its landings. On one pin a landing they would stop, and
+       ``make signoff`` could not pass.
+     - The landing reader takes each pin rectangle as a landing and checks
+       that an M7 stripe and a V6 via stand over it in all eight
+       placements. It stops on a rectangle that several stripes cross.
+     - ``make check-ir`` and ``make ir-calibrate`` in ``make signoff``.
+       Seen to fail on the release 1.0 abstract and on a landing table
+       with a drop over the limit.
+   * - V3
+     - serious
+     - A capture cycle (``scan_en`` low, ``test_mode`` high) and the paths
+       of ``scan_en`` itself were timed by no mode, because the shift mode
+       held ``scan_en`` high. Patterns from the hand-off netlist would rest
+       on untimed paths.
+     - The shift mode of both levels holds only ``test_mode`` high and
+       leaves ``scan_en`` free with its 30% port budget, so shift, capture
+       and ``scan_en`` into every SE pin are timed at the 10-ns test clock.
+       The top's reset crossing entry applies to the functional mode, and
+       the shift mode has its own for the synchronizers' bypass.
+     - Sign-off ``slack`` and ``crossings`` of both levels in shift mode,
+       ``make check-flat-timing`` and ``make check-handoff``
+   * - V4
+     - moderate
+     - ``scan_en`` also reaches the SE pins of the ``hclk`` registers
+       (chain 33 and the AHB request gate). Budgeted on ``clk`` alone, its
+       paths there would fall under the false hold paths between the
+       clocks.
+     - ``scan_en`` is budgeted against both clocks, in the shift mode and
+       in the top's layout constraints.
+     - The flat check's ``scan_en`` lines into each clock. It fails with
+       no hold path into ``hclk`` when the ``hclk`` budget is removed, and
+       the hand-off SDC check requires both budgets.
+   * - V5
+     - moderate
+     - ``clk`` and ``hclk`` stay asynchronous in capture, and their mean
+       insertions differ by about 620 ps at SS. A capture cycle that
+       pulsed both clocks could take a value launched on ``hclk`` into
+       ``clk`` registers in the same cycle, and the pattern would expect
+       the wrong value.
+     - Each capture cycle pulses the clock of one domain only. The shift
+       constraints and the integration notes state this protocol, under
+       which the crossings keep their one-period bound without a hold
+       check.
+     - The constraints' ``crossings`` and ``constrained`` checks. No
+       testbench or pattern check enforces the protocol, which is left to
+       the pattern generator's settings.
+   * - V6
+     - moderate
+     - The partition's layout constraints gave ``scan_en`` no input delay,
+       so its 18,915 SE paths got no hold repair. Timed in shift, the
+       release layout missed hold by 15.5 ps at FF on five SE pins.
+     - The layout constraints of both levels give ``scan_en`` its budget
+       with a minimum of 0 from the mean arrival, and bound its setup to
+       the 10-ns shift period less the 30% budget. Both changes share one
+       layout with the supply pins.
+     - The partition's sign-off ``slack`` in shift mode at FF
+   * - V7
+     - note
+     - The directed run for G4 must reach the case from the ports alone,
+       since the same runs repeat on the netlists.
+     - ``reset_request`` times the reset from the AHB data phase seen at
+       the ports.
+     - A slave mutant that raises the request for one cycle on the reset
+       edge passes the ten other runs and fails ``reset_request`` (``CTRL``
+       reads 1 after the reset and no new job starts).

@@ -10,8 +10,8 @@ Grid of the partition
 ---------------------
 
 The partition's grid is drawn by ``flow/mme_part/pdn.tcl``. It ends in M6
-straps, which are the supply pins of its abstract, and the top lands on them
-from M7. The banks' supply pins are M4 bars, reached from the M5 straps.
+straps, on which the top lands from M7. The banks' supply pins are M4 bars,
+reached from the M5 straps.
 
 =====  =========  ===========  =========  ==============================================
 layer  direction  width (um)   pitch      use
@@ -19,8 +19,8 @@ layer  direction  width (um)   pitch      use
 M1     x          0.018        row        cell rails
 M2     x          0.018        row        rails over M1
 M5     y          0.12         5.4 um     straps, and the banks' M4 pins below them
-M6     x          0.288        5.4 um     straps outside the M6 corridors, the
-                                          partition's supply pins (21 of each net)
+M6     x          0.288        5.4 um     straps outside the M6 corridors (21 of
+                                          each net), and the supply pins on them
 =====  =========  ===========  =========  ==============================================
 
 Grid of the top
@@ -44,11 +44,37 @@ M8     x          2.0          6 um       whole die, a VDD and a VSS strap in ea
 M9     y          2.0          6 um       whole die, a VDD and a VSS strap in each pitch
 =====  =========  ===========  =========  ==============================================
 
-Because the M7 pitch divides the column pitch, every partition is fed at the
-same points of its own grid: 798 VDD landings (38 on each of its 21 VDD
-straps) and 819 VSS landings (39 on each VSS strap). The partition's own drop
-analysis is fed at exactly these points, which ``make part-power-sources``
-writes into its sign-off configuration from the top's DEF.
+Supply pins at the landings
+---------------------------
+
+The partition's supply pins are drawn where the top's current really
+enters it. Each pin is one M6 rectangle, 0.544 um wide and 0.288 um high,
+where a top M7 strap of the same net crosses one of the partition's M6
+straps: 798 VDD pins (38 on each of the 21 VDD straps) and 819 VSS pins (39
+on each VSS strap). ``flow/mme_part/supply_pins.tcl`` draws them in the
+partition's own database right after its grid, from the M7 pitch, offset and
+width in ``flow/landings.tcl``, which the top's grid reads too. The DEF, the
+GDS labels, the LEF abstract and the partition's own drop analysis therefore
+use the same points. The rest of each strap remains partition metal, inside
+the abstract's M6 obstruction outside the corridors, and no metal was added
+or moved at either level.
+
+The pins hold in all eight placements only while three things stay as they
+are: the M7 pitch (5 um) and offset (VSS at 2.5 um, VDD at 5 um), the
+column pitch (200 um, a whole number of M7 pitches), and the mirroring of
+the south row about x (MX), which keeps every landing's x. The top's
+floorplan check (``make check-floorplan-top``) fails on any partition pin
+without a V6 via from the top's M7. With the M7 offset moved to 3.5 um it
+reported all 12,936 pins of the eight instances without a via.
+
+The pins are drawn at the landings because the drop limit is shared out
+between the levels on the assumption that their drops split there. While
+each whole M6 strap was declared as a pin, the top's analysis took the
+partition's current at the centre of each strap, 2.5 um of the partition's
+own M6 from the nearest VDD landing, and the partition's analysis, fed at
+the landings, counted the same M6 again. The top's VDD drop then read
+11.3 mV (1.62%, top_signoff_7), 5.5 mV of it in that M6 alone, as the
+analysis's own current file of top_signoff_5 showed.
 
 A third of the M6 tracks is kept free across the whole die in east-west
 corridors for the encoder's buses, three in each partition row and three in
@@ -110,44 +136,30 @@ command measures the drop at the workload's own power, so the top's limit is
 1.4% and the partition's 1.0%. Static drop is linear in the current, so the
 drop at 1.25 times the peak is the solved drop times 1.25.
 
-Where the analysis takes a partition's current
-----------------------------------------------
+Where the analyses take the partition's current
+-----------------------------------------------
 
-The sign-off analysis of the top places each partition's whole current at
-one node on each of its 21 M6 pin rectangles of a net, the rectangle's
-centre (x = 97.497 um in the partition's frame). The VDD node lies midway
-between two VDD landings, 2.5 um of 0.288-um M6 from each, while the VSS
-node lies 3 nm from a VSS landing. ``make ir-injection`` reads the
-analysis's own current and voltage files (top_signoff_5):
+The sign-off analysis of the top joins the 798 (819) pin rectangles of a
+partition's net in one node and takes the partition's current there, so the
+current enters the partition through the V6 vias at its landings and
+nowhere else. ``make check-ir`` shows this from the analysis's own current
+file on every run: at each instance all 798 VDD and 819 VSS landings carry
+current, they carry the partition's whole 58.0 mA, and no V6 current enters
+the partition elsewhere. Because the node ties the landings together, the
+current crowds at the landings nearest the bumps (0.005 to 0.51 mA a
+landing, 0.073 mA on average).
 
-====  ==============  ========================  ======================  ===========
-rail  worst node      M6 segments to landings   current into the node   landings
-====  ==============  ========================  ======================  ===========
-VDD   11.34 mV        5.47 and 5.37 mV          1.66 and 1.63 mA        5.87 mV
-      (``u_part6``)   (2.5 um, 3.3 ohm each)    (two segments)
-VSS   8.22 mV         on a landing              2.52 mA up one V6 via   8.22 mV
-      (``u_part1``)
-====  ==============  ========================  ======================  ===========
+The project's own analysis (``make ir-landings``) solves the same grid,
+powers and bump sources with each landing made a pin of its own, so that
+every landing takes an equal share, as a partition whose cells draw current
+all over its area would. It reads a higher drop at the landings than the
+sign-off analysis does, and the per-instance check below uses it. Run with
+the abstract unchanged, the same solver reproduces the sign-off's worst
+nodes of both rails (``make ir-calibrate``).
 
-This explains why halving the M7 pitch moved VDD from 1.30% to 1.62% and
-VSS from 2.25% to 1.17%. On the 10-um pitch the VDD node stood on a landing
-(9.1 mV) and the VSS node 5 um from its landings, with 10.6 mV of its 15.8
-mV in the M6. On the 5-um pitch the two rails swapped. The rail whose
-landing lies under the pin's centre reads low, and the other pays for the M6
-between them. No metal has been added at that point, since a real partition
-draws its current from its cells all over its area and takes it through
-every landing.
-
-The project's own analysis (``make ir-landings``) therefore solves the same
-grid, powers and bump sources with the partition's abstract cut into one pin
-for each landing, so that every landing takes an equal share. With the
-abstract unchanged, the same analysis first reproduces the sign-off figures
-(11.33 mV and 8.22 mV, ``make ir-calibrate``). With the current at the
-landings, the top's drop at the partitions is 2.06 to 2.21 mV on VDD and
-2.45 to 2.54 mV on VSS (layouts of top_signoff_5 and top_signoff_6, whose
-grids and powers are the same but for the top's own cells). The sign-off item for the top's VDD drop stays in
-``signoff/pending`` with a reason that starts with ``tool:``, and the
-per-instance check below stands in for it.
+The partition's own analysis is fed at the same pins with ideal supplies,
+so the two levels' drops now split at the landings, as the drop budget
+assumes.
 
 Drop of each instance
 ---------------------
@@ -156,23 +168,27 @@ Drop of each instance
 the partition's own worst drop, scales the sum by 1.25 and holds it to 3%
 of 0.7 V on both rails. The top's own cells are held to the same 3%.
 
-=============  ================  ================  ====================================
-instance       VDD at 1.25 x     VSS at 1.25 x     run
-=============  ================  ================  ====================================
-``u_part0``    1.44%             1.51%             make_signoff_1
-``u_part1``    1.44%             1.50%             make_signoff_1
-``u_part2``    1.44%             1.50%             make_signoff_1
-``u_part3``    1.43%             1.50%             make_signoff_1
-``u_part4``    1.46%             1.52%             make_signoff_1
-``u_part5``    1.46%             1.52%             make_signoff_1
-``u_part6``    1.46%             1.52%             make_signoff_1
-``u_part7``    1.45%             1.52%             make_signoff_1
-top cells      0.75%             0.82%             make_signoff_1
-=============  ================  ================  ====================================
+=============  =======  =======  =========  =======  =======  =========
+\              VDD                          VSS
+-------------  ---------------------------  ---------------------------
+instance       top mV   own mV   sum 1.25x  top mV   own mV   sum 1.25x
+=============  =======  =======  =========  =======  =======  =========
+``u_part0``       2.16     5.95      1.45%     2.53     5.99      1.52%
+``u_part1``       2.15     5.95      1.45%     2.51     5.99      1.52%
+``u_part2``       2.15     5.95      1.45%     2.50     5.99      1.52%
+``u_part3``       2.10     5.95      1.44%     2.51     5.99      1.52%
+``u_part4``       2.25     5.95      1.46%     2.59     5.99      1.53%
+``u_part5``       2.23     5.95      1.46%     2.59     5.99      1.53%
+``u_part6``       2.23     5.95      1.46%     2.58     5.99      1.53%
+``u_part7``       2.18     5.95      1.45%     2.59     5.99      1.53%
+top cells         3.75     0.00      0.67%     4.27     0.00      0.76%
+=============  =======  =======  =========  =======  =======  =========
 
-Each partition figure is the top's drop at its landings (2.06 to 2.21 mV
-on VDD, 2.45 to 2.54 mV on VSS) plus the partition's own (5.96 and 5.97
-mV, ``signoff_partition_5``), times 1.25.
+The top's figures come from the project's own analysis with a pin for each
+landing on the layout of the trial runs (``runs/supply_pins.rst``, the
+top as in ``top2``), and the partition's own from ``part_ir``. For the top's
+cells the column gives the sign-off analysis's worst cell, with nothing of
+a partition's own.
 
 Drop maps
 ---------

@@ -359,6 +359,16 @@ outside the corridors, the same in all eight placements. The top adds M7
 straps down onto the partitions' M6 straps, and M8 and M9 straps fed from the
 bump array.
 
+The partition's supply pins are M6 rectangles, one at each place where a
+top M7 strap of the same net crosses one of its M6 straps (798 VDD and 819
+VSS pins). The top's M7 straps are 0.544 um wide on a 5-um pitch, VSS at
+2.5 um and VDD at 5 um from the die's west edge. The pins are therefore
+valid only while the column pitch is a whole number of M7 pitches, the M7
+offset and width stay as they are, and the south row is mirrored about x
+(MX), which keeps every landing's x. ``flow/landings.tcl`` holds these
+figures for both levels, and the top's floorplan check fails on any
+partition pin without a via from M7.
+
 Note that 200 um is not a whole number of M5 tracks (0.048 um), so the
 partition pins on M5 fall on the top's tracks in every third column only.
 
@@ -389,10 +399,11 @@ clock          period      use
 
 The clocks are asynchronous. Every crossing goes through a two-flop
 synchronizer and is bounded by one ``clk`` period in the constraints, without
-a hold check. In shift mode both clocks run at 10 ns with ``scan_en`` and
-``test_mode`` held high. Setup is closed at SS (0.63 V, 100 C) and hold at SS
-and FF, with 28 ps of setup and 8 ps of hold uncertainty, 5% OCV and 10% on
-the SRAM's typical-only view.
+a hold check. In shift mode both clocks run at 10 ns with ``test_mode`` held
+high and ``scan_en`` free, so that shift and capture are both timed, and each
+capture cycle pulses one of the two clocks only. Setup is closed at SS
+(0.63 V, 100 C) and hold at SS and FF, with 28 ps of setup and 8 ps of hold
+uncertainty, 5% OCV and 10% on the SRAM's typical-only view.
 
 ``rst_n`` enters ``clk`` through a reset synchronizer and is registered again
 at each partition's pin, where it is a synchronous reset. ``hresetn`` is
