@@ -408,10 +408,13 @@ def calibrate(arguments):
         drops = [((arguments.supply - volts) if kind == "power" else volts, name) for name, _, _, _, volts in rows]
         worst, name = max(drops)
         error = 1e3 * worst / expected - 1
-        ok = abs(error) <= arguments.tolerance and name == where
+        # Cells on one node share its voltage, so the sign-off's cell must be among this run's worst
+        # rather than be the one that sorts last.
+        tied = {cell for drop, cell in drops if drop >= worst - 1e-6}
+        ok = abs(error) <= arguments.tolerance and where in tied
         failed |= not ok
-        print(f"ir_landings: calibration {rail}: {1e3 * worst:.2f} mV at {name}, sign-off {expected} mV at {where}, "
-              f"{100 * error:+.1f}% {'ok' if ok else 'FAIL'}")
+        print(f"ir_landings: calibration {rail}: {1e3 * worst:.2f} mV at {name} ({len(tied)} cells within 1 uV), "
+              f"sign-off {expected} mV at {where}, {100 * error:+.1f}% {'ok' if ok else 'FAIL'}")
     return 1 if failed else 0
 
 
