@@ -310,8 +310,10 @@ test modes. Each row names the run or test that covers it.
        that an M7 stripe and a V6 via stand over it in all eight
        placements. It stops on a rectangle that several stripes cross.
      - ``make check-ir`` and ``make ir-calibrate`` in ``make signoff``.
-       Seen to fail on the release 1.0 abstract and on a landing table
-       with a drop over the limit.
+       Seen to fail on the release 1.0 abstract, on a landing table with a
+       drop over the limit and on one with landings that carry nothing.
+       The calibration failed once on the release layout, where two cells
+       share the worst VSS node, and now accepts any cell of that node.
    * - V3
      - serious
      - A capture cycle (``scan_en`` low, ``test_mode`` high) and the paths

@@ -8,16 +8,19 @@ they are read are given in *Chumphon-MME hand-off views*, and the ports, packets
 
 Every figure names the run that gave it. The runs are these:
 
-===================  ========  ==================================================
-run                  level     kind
-===================  ========  ==================================================
-signoff_partition_5  mme_part  whole sign-off run, SIGNOFF PASS
-top_signoff_7        mme_top   whole sign-off run, SIGNOFF OPEN (VDD drop, tool)
-make_signoff_1       both      the project's own checks and the hand-off views
-===================  ========  ==================================================
+=====================  ========  ================================================
+run                    level     kind
+=====================  ========  ================================================
+signoff_partition_6    mme_part  whole sign-off run, SIGNOFF PASS
+top_signoff_8          mme_top   whole sign-off run with the release bars,
+                                 SIGNOFF PASS
+release_partition_2    mme_part  whole sign-off run with the release bars,
+                                 SIGNOFF PASS
+make_signoff_2         both      the project's own checks and the hand-off views
+=====================  ========  ================================================
 
-All three ran on the release layouts, built from commit ad1956f into an
-empty build folder (``runs/make_signoff_1.rst``).
+All of them ran on the release layouts, built from commit 4d64632 into an
+empty build folder (``runs/make_signoff_2.rst``).
 
 Clocks
 ------
@@ -25,27 +28,27 @@ Clocks
 =====  ========  ====================  ========  ========  ========  ========  ==================
 clock  period    sinks                 mean, SS  mean, TT  mean, FF  skew, SS  run
 =====  ========  ====================  ========  ========  ========  ========  ==================
-clk    943 ps    top, 7,714 registers  779.1 ps  576.4 ps  457.2 ps  52.5 ps   top_signoff_7
-clk    943 ps    partitions, 8 x       780.5 to  not       not       128 ps    make_signoff_1
-                 18,923 clock pins     792.7 ps  measured  measured            (flat check)
-hclk   2,500 ps  top, 52 registers     157.1 ps  107.8 ps  79.9 ps   1.3 ps    top_signoff_7
+clk    943 ps    top, 7,714 registers  719.4 ps  546.3 ps  443.3 ps  53.6 ps   top_signoff_8
+clk    943 ps    partitions, 8 x       707.8 to  not       not       112 ps    make_signoff_2
+                 18,923 clock pins     736.8 ps  measured  measured            (flat check)
+hclk   2,500 ps  top, 52 registers     154.2 ps  105.9 ps  78.5 ps   --        top_signoff_8
 =====  ========  ====================  ========  ========  ========  ========  ==================
 
 The means are insertion delays from the cluster's ``clk`` and ``hclk`` ports to the registers'
 clock pins, midway between early and late arrival. The partitions' row comes from
 ``make check-clock-tree``, which times the whole cluster flat at SS. A partition alone, from its
-``clk`` pin, has a mean of 311.2 ps at SS, 220.2 ps at TT and 169.1 ps at FF, with 21.5 ps of
-skew (signoff_partition_5).
+``clk`` pin, has a mean of 298.2 ps at SS, 214.8 ps at TT and 167.8 ps at FF, with 29.5 ps of
+skew (signoff_partition_6).
 
 The registers of the top set the reference. Its clock tree ends at the ``clk`` pin of each partition
 and delays that pin with buffers until the partition's registers reach the same mean as the top
-registers. On the release layout the eight partitions' means lie 1.3 to 13.4 ps after the top's, and
-the mean over all 159,098 registers of the cluster is 787.9 ps at SS. Integration should balance the
-encoder's registers that face the cluster's ports to the top's mean, 779.1 ps after the edge at the
-``clk`` port at SS (576.4 ps at TT, 457.2 ps at FF), and the AHB master's registers to 157.1 ps
-after the ``hclk`` port at SS. The registers next to the ports lie within 29.6 ps of the ``clk``
-mean (762 registers, limit 47.2 ps) and within 0.8 ps of the ``hclk`` mean (49 registers) at SS
-(top_signoff_7).
+registers. On the release layout the eight partitions' means lie -11.7 to +17.2 ps from the top's, and
+the mean over all registers of the cluster is 717.4 ps at SS. Integration should balance the
+encoder's registers that face the cluster's ports to the top's mean, 719.4 ps after the edge at the
+``clk`` port at SS (546.3 ps at TT, 443.3 ps at FF), and the AHB master's registers to 154.2 ps
+after the ``hclk`` port at SS. The registers next to the ports lie within 28.9 ps of the ``clk``
+mean (762 registers, limit 47.2 ps) and within 0.9 ps of the ``hclk`` mean (49 registers) at SS
+(top_signoff_8).
 
 ``clk`` and ``hclk`` are asynchronous and need no phase or frequency relation. Values cross between
 them through four-phase request and acknowledge handshakes with two-flop synchronizers. The
@@ -88,17 +91,17 @@ remove.
 The budgets count from the clock pin of one register, the top's register whose clock arrival lies
 nearest the mean. The hand-off SDC names it with ``-reference_pin``, one SDC a corner, since the
 register differs from corner to corner. On the release layout the sign-off run chose these
-(top_signoff_7):
+(top_signoff_8):
 
 =====  ======  ==========================================================
 clock  corner  reference pin
 =====  ======  ==========================================================
-clk    SS      ``u_dispatch.u_buffer.g_row[20].store[63]$_DFF_P_/CLK``
-clk    TT      ``u_collect.u_results.g_row[1].store[48]$_DFF_P_/CLK``
-clk    FF      ``u_dispatch.u_buffer.g_row[16].store[57]$_DFF_P_/CLK``
-hclk   SS      ``u_ahb_regs.u_acknowledge_sync.stage1$_SDFF_PP1_/CLK``
-hclk   TT      ``u_ahb_regs.u_busy_sync.stage1$_SDFF_PP1_/CLK``
-hclk   FF      ``u_ahb_regs.ahb_hrdata[31]$_SDFFE_PP0P_/CLK``
+clk    SS      ``u_dispatch.u_buffer.g_row[11].store[53]$_DFF_P_/CLK``
+clk    TT      ``u_dispatch.u_headers.g_row[0].store[3]$_DFFE_PP_/CLK``
+clk    FF      ``u_dispatch.u_buffer.g_row[29].store[50]$_DFF_P_/CLK``
+hclk   SS      ``u_ahb_regs.transfer_index[0]$_DFFE_PP_/CLK``
+hclk   TT      ``u_ahb_regs.ahb_hrdata[22]$_SDFFE_PP0P_/CLK``
+hclk   FF      ``u_ahb_regs.ahb_hrdata[13]$_SDFFE_PP0P_/CLK``
 =====  ======  ==========================================================
 
 A new layout can choose other registers, and the hand-off SDC of the delivered layout is the one
@@ -110,11 +113,14 @@ output is valid at the port at most 943 ps less its budget after the reference e
 results), leaving the budget for the encoder's wiring and setup. Because the minima are zero, the
 cluster meets hold for inputs that change at the reference edge or later, and its outputs change
 no earlier than that edge. The fill inputs have the least margin. On the release layout the worst
-setup is +17.6 ps at SS (``fill_data[70]`` into ``u_fill.head``) and the worst hold +3.7 ps at FF
-(``fill_data[98]`` into ``u_fill.skid``), while the outputs keep +174.1 ps of setup and +73.2 ps
-of hold (top_signoff_7). Timed flat with the partitions' netlists, the same fill input has
-+7.5 ps at SS (make_signoff_1), because the flat budget counts from the later mean over all
-registers.
+setup is +2.9 ps at SS (``fill_data[84]`` into ``u_fill.head``) and the worst hold +0.5 ps at FF
+(``fill_data[55]`` into ``u_fill.head``), while the outputs keep +166.3 ps of setup and +56.5 ps
+of hold (top_signoff_8). The fill inputs' setup and hold leave only a few ps between them at
+sign-off, because their registers' gated clock and the reference register lie on different
+branches of the tree and the input delay counts from the reference's early arrival without
+reconvergence credit. The layout closes them with a hold pass of its own on the input ports
+(``runs/supply_pins.rst``). Timed flat with the partitions' netlists, the fill inputs keep +2.2 ps
+of setup at SS and +1.7 ps of hold at FF (make_signoff_2).
 
 Resets
 ------
@@ -140,7 +146,7 @@ and each domain sees the other's reset state through a synchronizer. While the c
 ``job_ready``, ``fill_ready`` and ``res_valid`` stay low from the third edge until some cycles after
 ``rst_n`` rises. After a core reset the next update of each partition must be a whole window. The
 four-state check (``make check-reset-x``) sees no control output unknown once both resets have
-acted, on the RTL and on the release netlists (make_signoff_1). Note that ``test_mode``
+acted, on the RTL and on the release netlists (make_signoff_2). Note that ``test_mode``
 bypasses the reset synchronizers and must be held low in functional operation.
 
 Scan and test
@@ -149,7 +155,7 @@ Scan and test
 The test ports are ``scan_en``, ``test_mode``, ``scan_in[33:0]`` and ``scan_out[33:0]``. All flops
 are scan flops without asynchronous reset, and clock gates take ``scan_en`` as their test enable.
 There are 34 chains, as ``make check-scan-shift`` traced and shifted them on the netlists of the
-release layouts (make_signoff_1):
+release layouts (make_signoff_2):
 
 ==========  ====================================================  ========  =====  =====
 chains      content                                               flops     clock  pins
@@ -173,9 +179,10 @@ load. The shift mode therefore times the shift (``scan_en`` high), the capture c
 low, through the clock gates' test enables and the reset synchronizers' bypass) and the paths from
 ``scan_en`` into every scan enable and clock gate, with setup at SS and hold at FF. In test mode
 ``rst_n`` reaches the registers through the synchronizers' bypass and is timed against the mean
-arrival like any port. Layouts rebuilt with these constraints pass the shift mode at both levels
-and flat, while the release layouts miss hold by 15.5 ps at five scan enables of the partition
-timed alone (``runs/capture_timing.rst``).
+arrival like any port. The release layouts pass the shift mode at both levels, with setup
++3,733 ps (SS) and hold +5.7 ps (FF) in the partition (signoff_partition_6) and +3,499 ps and
++0.5 ps at the top (top_signoff_8), and flat (+3,516 ps and +1.7 ps, make_signoff_2). The layouts of release 1.0, timed
+so, missed hold by 15.5 ps at five scan enables of the partition (``runs/capture_timing.rst``).
 
 ``scan_en`` must change only while the clocks run at the shift period, where it has the shift
 budget of every port against each clock. The layout constraints bound its paths to 7 ns, the shift
@@ -184,8 +191,8 @@ that layout repairs its hold (against both clocks at the top). Sign-off times th
 10 ns with no exception.
 
 Each capture cycle must pulse exactly one of ``clk`` and ``hclk``, and patterns must follow this
-protocol. The clocks stay asynchronous in test, and their mean insertions differ by 622 ps at SS
-(779.1 and 157.1 ps, top_signoff_7), so a cycle that pulsed both could take a value launched on
+protocol. The clocks stay asynchronous in test, and their mean insertions differ by 565 ps at SS
+(719.4 and 154.2 ps, top_signoff_8), so a cycle that pulsed both could take a value launched on
 ``hclk`` into ``clk`` registers in the same cycle. The constraints bound the crossings in shift
 mode as in functional operation, with no hold check, which holds only under this protocol.
 
@@ -208,11 +215,10 @@ The done, refused and fail bits stay until the next start or core reset. Because
 overwrites the caches, the next update of each partition must be a whole window.
 
 ``make check-bist-gates`` runs this sequence in the simulator on the final netlists of both levels
-and passes when all 64 banks pass. On the release netlists (make_signoff_1) the
+and passes when all 64 banks pass. On the release netlists (make_signoff_2) the
 test took 2,609 ``clk`` cycles (2.46 us at 943 ps) from the start to ``bist_done``, with 40 reads of
-``STATUS``. ``make check-bist-gates-faults`` gives one bank after another a stuck bit and passed
-with each fault named at the right bank on the netlists of the previous layouts
-(signoff_partition_4, top_signoff_5); it was not run on the release netlists.
+``STATUS``. ``make check-bist-gates-faults`` gives one bank after another a stuck bit, and on the
+same netlists it named each of the 64 faults at its own bank.
 
 Physical
 --------
@@ -266,13 +272,13 @@ north row    18.944    268.86 to 287.81, 325.53 to 344.47, 382.19 to 401.14
 
 The widths are a ninth of the row height rounded up to whole M6 tracks (0.064 um). On the release
 layout the floorplan check found 33.6% of the M6 tracks free in each partition row and 34.0% in
-the spine (``make check-floorplan-top``, make_signoff_1).
+the spine (``make check-floorplan-top``, make_signoff_2).
 
 The supply enters from a bump array over the whole die, with 16-um pads on a 50-um pitch, columns
 at x = 25 to 775 um and VDD and VSS on alternate rows. A VDD row runs along the middle of the
 spine, and each partition, mirrored or not, sees the same 16 bumps (8 of each net). Each pad
 covers two or three M9 straps of its net. ``make bumps LEVEL=mme_top`` writes the full table
-(make_signoff_1):
+(make_signoff_2):
 
 =====  ============================  =============  =====
 net    rows (y, um)                  bumps per row  bumps
@@ -286,46 +292,42 @@ The supply is 0.7 V. Power is that of the peak workload at TT in the functional 
 =====================  ========  ========  =================================
 level                  power     current   run
 =====================  ========  ========  =================================
-``mme_part``, each     40.58 mW  58.0 mA   signoff_partition_5
-cluster                333.2 mW  476 mA    top_signoff_7
-top cells alone        8.6 mW    12 mA     top_signoff_7
+``mme_part``, each     40.14 mW  57.3 mA   signoff_partition_6
+cluster                330.1 mW  472 mA    top_signoff_8
+top cells alone        8.9 mW    13 mA     top_signoff_8
 =====================  ========  ========  =================================
 
 The grid is sized for a static drop of 3% of VDD at 1.25 times the peak,
-416.6 mW for the cluster, of which 1.25% is the partition's and 1.75% the
-top's. The partition's drop is 0.85% (5.96 mV, signoff_partition_5), and
-the top's reads 1.62% on VDD and 1.17% on VSS in the sign-off analysis
-(top_signoff_7), where VDD is open (see below). Every partition instance in
-its top context stays under 1.46% on VDD and 1.52% on VSS at 1.25 times the
-peak (``make check-ir``, make_signoff_1).
+412.6 mW for the cluster, of which 1.25% is the partition's and 1.75% the
+top's. The partition's supply pins are M6 rectangles at the landings of the
+top's M7 straps (798 VDD, 819 VSS), and both levels' analyses take its
+current there. They hold only while the M7 pitch and offset, the column
+pitch and the mirroring of the south row stay as they are
+(*Chumphon-MME power grid and bumps*, *Supply pins at the landings*). The
+partition's drop is 0.86% on VDD and 0.87% on VSS (6.0 and 6.06 mV,
+signoff_partition_6), and the top's reads 0.54% on VDD and 0.60% on VSS in
+the sign-off analysis (top_signoff_8). Every partition instance in its top
+context stays under 1.47% on VDD and 1.54% on VSS at 1.25 times the peak
+(``make check-ir``, make_signoff_2).
 
 Estimates
 ---------
 
 The SRAM ``fakeram_256x64`` has a typical timing view only. The constraints derate its arcs by 10%
 either way in place of corners, and its 218-ps read is timed as up to 240 ps. Paths into or out
-of the banks are therefore estimates, among them the partition's worst hold
-(+2.3 ps at FF, write data into a bank, signoff_partition_5) and the cluster's flat hold at FF
-(+2.4 ps on the same path, make_signoff_1). Power counts each bank at 2.5 mW, reading in every
+of the banks are therefore estimates. Power counts each bank at 2.5 mW, reading in every
 cycle, which makes the power and drop figures estimates as well. The SRAM's GDS cell is empty,
 since the kit has no layout for it.
 
 The top's sign-off times each partition by its abstract and timing models. Its slack, its port
 budgets and reference registers, the arrival at the partitions' clock pins, its power (each
-partition counted at the 40.58 mW of signoff_partition_5) and its drop rest on those models. The
-flat checks of the release layouts time the full netlists and parasitics of both levels instead, and
-they pass too (+7.5 ps of setup at SS, +2.4 ps of hold at FF). Activity for power comes from a
+partition counted at the 40.14 mW of signoff_partition_6) and its drop rest on those models. The
+flat checks of the release layouts time the full netlists and parasitics of both levels instead
+(setup +2.2 ps at SS and hold +1.7 ps at FF, both on fill inputs, make_signoff_2). Activity for power comes from a
 simulation without cell delays and leaves glitch power out.
 
 Open items
 ----------
 
-- The top is not signed off. Its sign-off analysis reads a VDD drop of
-  1.62% against 1.4% (top_signoff_7), because it takes each partition's
-  current at the centre of each M6 pin, 2.5 um of M6 from the nearest
-  landing. With the current at all landings of M7 on the partitions' M6 the
-  top drops 2.1 to 2.2 mV there (``make ir-landings``), and the
-  per-instance check (``make check-ir``) stands in. The item stays in the
-  sign-off pending list with a reason that starts with ``tool:``.
 - The fill and job input registers are clocked in every idle cycle with
   their port ready, an estimated 0.55 to 0.8 mW (design review G5).

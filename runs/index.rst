@@ -50,4 +50,13 @@ capture_timing (1)     95ccfbd+  mme_part  timing      +26.7   0      -15.5   --
 capture_timing (2)     95ccfbd+  mme_top   timing      +17.6   0      +3.7    --        --   --       --
 capture_timing (3)     95ccfbd+  mme_part  timing      +25.0   0      +5.6    --        --   --       --
 capture_timing (4)     95ccfbd+  mme_top   timing      -1.1    -1     +11.1   --        --   --       --
+supply_pins (part_ir)  4db72cb+  mme_part  power, ir   --      --     --      --        --   --       --
+supply_pins (top2)     4db72cb+  mme_top   power, ir   --      --     --      --        --   --       --
+supply_pins (top_fig)  757b741+  mme_top   timing      +10.0   0      -2.3    --        --   5,300    --
+supply_pins (top_m12)  757b741+  mme_top   timing      -11.1   --     -4.3    --        --   --       --
+supply_pins (top_ph)   757b741+  mme_top   timing      +7.2    0      -0.7    --        --   --       --
+supply_pins (top_ph2)  757b741+  mme_top   timing      +2.9    0      +0.5    --        --   --       --
+signoff_partition_6    4d64632   mme_part  sign-off    +21.3   0      +5.7    --        0    12,502   --
+top_signoff_8          4d64632   mme_top   release     +2.9    0      +0.5    --        0    5,301    --
+release_partition_2    4d64632   mme_part  release     +21.3   0      +5.7    --        0    12,502   --
 =====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
