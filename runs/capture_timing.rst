@@ -85,7 +85,9 @@ The same top laid out on 4 threads from a copy of the working tree with the
 old top constraints and the new partition (``so_top_trial``,
 ``--only slack``) met by +4.5 ps, with +0.2 ps of hold. The miss is
 therefore one of layout closure at the fill input and not of the scan
-enable constraints, and it is left open.
+enable constraints. The release layouts, built on the pinned 8 threads with
+the input hold pass of ``runs/supply_pins.rst``, meet it (+2.9 ps of setup
+and +0.5 ps of hold at the top, ``top_signoff_8``).
 
 ``make check-flat-timing`` fails as it should on a copy of the top's shift
 constraints without the ``hclk`` budget (``checks_bad``, shift mode at FF)::
