@@ -4,7 +4,9 @@ Release 1.1
 Release 1.1 of Chumphon-MME is tagged ``v1.1``. Its layouts are those that
 ``make signoff`` built from commit 4d64632 into an empty build folder
 (``runs/make_signoff_2.rst``). The RTL is that of commit b649d9c, as in
-release 1.0. Later commits up to the tag change records and documents only.
+release 1.0. Later commits up to the tag change records, documents and the
+calibration check's handling of cells that share a node, nothing that a
+layout reads.
 
 Changes from release 1.0
 ------------------------
