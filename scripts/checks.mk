@@ -6,6 +6,7 @@ CHECK_STAGE ?= final
 CHECKS = $(BUILD)/checks
 SIGNOFF_OUT = $(BUILD)/signoff
 CHECK_CORNERS = SS FF
+CHECK_CLOCK_CORNERS = SS TT FF
 CHECK_MODES = func shift
 
 ifeq ($(CHECK_STAGE),final)
@@ -37,7 +38,7 @@ CHECK_SEQ_LIBS = $(CHECKS)/liberty
 $(CHECK_SEQ_LIBS)/asap7sc7p5t_SEQ_%.lib: $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_%.lib
 	@mkdir -p $(@D)
 	@sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
-CHECK_SEQ_FILES = $(foreach vt,RVT LVT SLVT,$(foreach corner,$(CHECK_CORNERS),$(CHECK_SEQ_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+CHECK_SEQ_FILES = $(foreach vt,RVT LVT SLVT,$(foreach corner,$(sort $(CHECK_CORNERS) $(CHECK_CLOCK_CORNERS)),$(CHECK_SEQ_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 # functional models of every cell from the kit's Liberty, for the netlist simulations
 CHECK_CELL_MODELS = $(CHECKS)/cells/cells.v
