@@ -45,15 +45,27 @@ check-flat-timing: $(CHECK_SEQ_FILES) $(CHECK_ESTIMATES)
 	if grep -q FAIL $(CHECKS)/flat/*.result 2>/dev/null; then status=1; fi; \
 	exit $$status
 
-# insertion delay and skew of every clock at each level, from the flat cluster at the slow corner
+# insertion delay of every clock at each level, the skew of the taps and of the port registers, from
+# the flat cluster in one session a corner; a session that ends without a verdict fails the check
 check-clock-tree: $(CHECK_SEQ_FILES) $(CHECK_ESTIMATES)
 	@mkdir -p $(CHECKS)/clocks
-	@$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(call check_spef,mme_top,SS) $(call check_spef,mme_part,SS))
-	@CORNER=SS SEQ_LIBS=$(CHECK_SEQ_LIBS) TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) \
-	TOP_SPEF=$(call check_spef,mme_top,SS) PART_SPEF=$(call check_spef,mme_part,SS) PARASITICS=$(CHECK_PARASITICS) \
-	$(CHECK_LOCK) laypnr -exit scripts/clock_tree.tcl > $(CHECKS)/clocks/clock_tree.log 2>&1; \
-	status=$$?; sed -n '/^clock /,$$p' $(CHECKS)/clocks/clock_tree.log; grep '^clock_tree:' $(CHECKS)/clocks/clock_tree.log; \
-	exit $$status
+	@rm -f $(CHECKS)/clocks/clock_tree*.log
+	@test -n "$(strip $(CHECK_CLOCK_CORNERS))" || { echo "clock_tree: FAIL, no corner in CHECK_CLOCK_CORNERS"; exit 1; }
+	@$(call check_inputs,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(foreach corner,$(CHECK_CLOCK_CORNERS),$(call check_spef,mme_top,$(corner)) $(call check_spef,mme_part,$(corner))))
+	@status=0; verdicts=; for corner in $(CHECK_CLOCK_CORNERS); do \
+	  log=$(CHECKS)/clocks/clock_tree_$$corner.log; \
+	  CORNER=$$corner SEQ_LIBS=$(CHECK_SEQ_LIBS) TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) \
+	  TOP_SPEF=$(call check_spef,mme_top,$$corner) PART_SPEF=$(call check_spef,mme_part,$$corner) PARASITICS=$(CHECK_PARASITICS) \
+	  $(CHECK_LOCK) laypnr -threads 4 -exit scripts/clock_tree.tcl > $$log 2>&1; \
+	  session=$$?; echo "== $$corner"; sed -n '/^clock /,$$p' $$log; \
+	  verdict=$$(grep -E "^clock_tree $$corner: (pass|FAIL)," $$log | tail -1); \
+	  if [ -z "$$verdict" ]; then grep -E "^clock_tree $$corner:|ERROR" $$log | tail -3; \
+	    verdict="clock_tree $$corner: FAIL, the session ended with status $$session and no verdict, see $$log"; echo "$$verdict"; \
+	  elif [ $$session -ne 0 ] && echo "$$verdict" | grep -q ': pass,'; then \
+	    verdict="clock_tree $$corner: FAIL, the session ended with status $$session, see $$log"; echo "$$verdict"; fi; \
+	  case "$$verdict" in *": pass,"*) ;; *) status=1;; esac; \
+	  verdicts="$$verdicts$$verdict\n"; \
+	done; echo; printf '%b' "$$verdicts"; exit $$status
 
 # a shift through all 34 chains of the final netlists, against the chains traced in them
 check-scan-shift: $(CHECK_OWN_MODELS)
