@@ -57,7 +57,8 @@ FLOORPLAN_SCRIPTS = $(wildcard flow/$(LEVEL)/outline.tcl flow/$(LEVEL)/pins.tcl 
 PLACE_SCRIPTS = flow/$(LEVEL)/scan_stitch.tcl flow/scan_chains.tcl flow/repair_placed.tcl \
   $(wildcard flow/$(LEVEL)/repair_placed.tcl)
 CTS_SCRIPTS = $(wildcard flow/$(LEVEL)/before_tree.tcl flow/$(LEVEL)/after_tree.tcl)
-ROUTE_SCRIPTS = $(wildcard flow/$(LEVEL)/route.mk) $(if $(filter mme_top,$(LEVEL)),tools/eco_routed.tcl tools/port_hold.tcl)
+GRT_SCRIPTS = $(wildcard flow/$(LEVEL)/route.mk) $(if $(filter mme_top,$(LEVEL)),tools/clock_routing.tcl)
+ROUTE_SCRIPTS = $(wildcard flow/$(LEVEL)/route.mk) $(if $(filter mme_top,$(LEVEL)),tools/eco_routed.tcl,tools/recover_part.tcl)
 
 ifeq ($(LEVEL),mme_part)
 SYNTH_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -67,7 +68,7 @@ PARTITION_VIEWS =
 else
 SYNTH_BLACKBOXES = mme_part
 PARTITION_VIEWS = $(BUILD)/mme_part/abstract/mme_part.lef $(BUILD)/mme_part/abstract/mme_part_WC.lib \
-  $(BUILD)/mme_part/abstract/mme_part_insertion_WC.tcl
+  $(BUILD)/mme_part/abstract/mme_part_insertion_WC.tcl $(BUILD)/mme_part/abstract/mme_part_insertion_BC.tcl
 endif
 
 .PHONY: bumps $(STAGES) ci-flow partition-views FORCE $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
@@ -109,7 +110,7 @@ $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	$(call stamp,$(STAMPS)/place.sha $(wildcard flow/$(LEVEL)/cts.mk) $(CTS_SCRIPTS),)
 
 $(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
-	$(call stamp,$(STAMPS)/cts.sha,)
+	$(call stamp,$(STAMPS)/cts.sha $(GRT_SCRIPTS),)
 
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 	$(call stamp,$(STAMPS)/grt.sha $(ROUTE_SCRIPTS),)
@@ -199,11 +200,13 @@ $(SRAM_VIEW): scripts/sram_view.tcl
 
 early: $(SRAM_VIEW)
 
-# the whole sign-off of one level's final layout, one heavy run on the machine at a time
+# the whole sign-off of one level's final layout, one heavy run on the machine at a time;
+# SIGNOFF_FLAGS=--release adds the release bars to both levels' runs of make signoff
 SIGNOFF_CORES ?= 14
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-level
 signoff-level: $(FINAL)/$(LEVEL).def $(SRAM_VIEW)
-	flock /tmp/mme-signoff.lock signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(LEVEL)
+	flock /tmp/mme-signoff.lock signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(LEVEL)
 
 # both levels to GDS, their sign-off runs, partition first, and the project's own checks
 signoff:

@@ -23,8 +23,13 @@ step() {
 }
 
 step mme_part-final make LEVEL=mme_part final views || { mv "$summary.new" "$summary"; exit 1; }
-step mme_part-signoff make LEVEL=mme_part signoff-level
-step mme_top-final make LEVEL=mme_top final || { mv "$summary.new" "$summary"; exit 1; }
+# the top's layout reads only the partition's views, so it runs beside the partition's sign-off
+step mme_part-signoff make LEVEL=mme_part signoff-level &
+part_signoff=$!
+step mme_top-final make LEVEL=mme_top final
+top_final=$?
+wait $part_signoff
+[ $top_final -eq 0 ] || { mv "$summary.new" "$summary"; exit 1; }
 step mme_top-bumps make LEVEL=mme_top bumps
 step mme_top-signoff make LEVEL=mme_top signoff-level
 

@@ -24,3 +24,4 @@ export MAX_ROUTING_LAYER = M6
 include $(LEVEL_DIR)/floorplan.mk
 include $(LEVEL_DIR)/place.mk
 include $(LEVEL_DIR)/cts.mk
+include $(LEVEL_DIR)/route.mk

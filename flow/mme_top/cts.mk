@@ -4,10 +4,12 @@ export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION)/mme_part_WC.lib
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION)/mme_part_BC.lib
 
-# repair follows the tree in a hook of its own
+# the clk distribution is built before the tree, and repair follows the tree in a hook of its own
+export PRE_CTS_TCL = $(LEVEL_DIR)/before_tree.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/after_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
-# the partition's mean register clock arrival from its clock port, which the repair hook matches
-export PARTITION_INSERTION = $(PARTITION)/mme_part_insertion_WC.tcl
+# the partition's mean register clock arrival from its clock port at each corner, which the local
+# trees match
+export PARTITION_VIEWS_DIR = $(PARTITION)
