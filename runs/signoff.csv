@@ -2,33 +2,33 @@ name,figure,value
 mme_part,bench_cluster_cycles,112
 mme_part,bench_lanes,8
 mme_part,bench_region_cycles,993
-mme_part,cell_area_um2,12502
+mme_part,cell_area_um2,12400.2
 mme_part,core_area_um2,32332.5
 mme_part,die_area_um2,33150
 mme_part,excepted_endpoints,0
 mme_part,exceptions,3
-mme_part,hold_slack_ns,0.005688
+mme_part,hold_slack_ns,0.00927
 mme_part,period_ns,0.943
-mme_part,power_mw,40.141
-mme_part,setup_slack_ns,0.0213
+mme_part,power_mw,39.9498
+mme_part,setup_slack_ns,0.014378
 mme_part,synth_cells,59616
 mme_part,timed_endpoints,96301
-mme_part,wire_length_um,490730
+mme_part,wire_length_um,481450
 mme_top,bench_cluster_cycles,112
 mme_top,bench_lanes,8
 mme_top,bench_region_cycles,993
-mme_top,cell_area_um2,5300.6
+mme_top,cell_area_um2,5037.19
 mme_top,cluster_time,896
 mme_top,core_area_um2,62204.6
 mme_top,die_area_um2,336096
 mme_top,excepted_endpoints,16240
 mme_top,exceptions,15
-mme_top,hold_slack_ns,0.000499
+mme_top,hold_slack_ns,0.009063
 mme_top,max_delays_ns,10.943
 mme_top,period_ns,0.943
 mme_top,power_mw,330.06
 mme_top,region_time,7944
-mme_top,setup_slack_ns,0.002922
+mme_top,setup_slack_ns,0.021515
 mme_top,synth_cells,15043
 mme_top,timed_endpoints,45835
-mme_top,wire_length_um,777250
+mme_top,wire_length_um,764444
