@@ -371,3 +371,108 @@ test modes. Each row names the run or test that covers it.
      - A slave mutant that raises the request for one cycle on the reset
        edge passes the ten other runs and fails ``reset_request`` (``CTRL``
        reads 1 after the reset and no new job starts).
+
+Release 1.1 and the clock distribution
+--------------------------------------
+
+The review of release 1.1 and of the plan for release 1.2 (*Release 1.2:
+clock distribution and power recovery* in the architecture notes). Each row
+names the run or check that covers it; the runs are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - serious
+     - Release 1.1's clean build lost its top run to the out-of-memory
+       killer, because release runs shared the machine, so no single
+       ``make signoff`` had ended in SIGNOFF PASS at both levels with every
+       own check passing.
+     - ``make signoff`` from a clean checkout into an empty build folder,
+       with no other run on the machine, to its end. Its sign-off runs carry
+       the release bars (``SIGNOFF_FLAGS=--release``), so that no second
+       heavy run is needed beside it.
+     - ``runs/make_signoff_3.rst``: the run's summary.
+   * - H2
+     - serious
+     - The fill inputs' setup and hold windows left 7.7 ps between them,
+       and the top closed at +2.9 / +0.5 ps only through a routed pass that
+       slowed cells on the input paths.
+     - The designed top clock distribution (``flow/mme_top/before_tree.tcl``)
+       and the partition's shallower tree: the cluster's mean insertion at
+       SS falls from 719.4 to about 585 ps, and the input pass is no longer
+       needed.
+     - The top's sign-off slack (``runs/top_clock.rst``, top_clock_3: setup
+       +21.5 ps at SS, hold +9.1 ps at FF; the fill inputs' hold +17.1 ps at
+       FF on top_clock_1) and the whole run of ``runs/make_signoff_3.rst``.
+   * - H3
+     - moderate
+     - The routed repair read the fill registers' late clock at FF 8 to 9
+       ps earlier than sign-off, an unexplained gap in every top margin.
+     - Measured at the input endpoints in four readings: sign-off's
+       extraction lumps the clock nets' capacitance on few nodes, which puts
+       the fill registers' late clock 7.6 ps later at FF; the corner, the
+       coupling, the via resistance and the reference register were ruled
+       out. The repair's floors keep the gap (F1).
+     - ``runs/trees_gap_1_1.rst``: the table of the repair's and sign-off's
+       slack at the same endpoints (``tools/routed_gap.tcl``).
+   * - H4
+     - minor
+     - Power at the workload had no breakdown by group, and G5 was an
+       estimate.
+     - Both measured on the release 1.1 layouts before any change: G5 is
+       1.30 mW with the skid registers included.
+     - ``runs/power_1_1.rst`` (``scripts/power_groups.py``,
+       ``scripts/power_idle.tcl``).
+   * - F1
+     - serious
+     - Power recovery holding only release 1.1's margins, and an input hold
+       pass aiming at the repair's reading, would give back the widened
+       fill window; global route cannot judge margins.
+     - The top's recovery keeps 15 ps of setup (the job's 5 ps and the 10
+       ps that the routed repair keeps for its extraction) and 5 ps of hold
+       in the router's reading, and holds every cell on a path from or to a
+       port. The partition's keeps 8 ps of setup, the gap to sign-off that
+       its trials measured. Margins were judged on sign-off timing runs only.
+     - The top's sign-off slack at SS and FF (``runs/top_clock.rst``), the
+       partition's (``runs/part_tree.rst``), and the whole runs of
+       ``runs/make_signoff_3.rst``. At the top the router took the recovery
+       back whole on the layout that was kept (RSZ-9930).
+   * - F2
+     - serious
+     - Taps along a trunk fed from one end and padded at SS would sit about
+       44 ps apart at FF, putting the west fill registers over the port
+       bound and the outer partitions off the top's FF mean, which a check
+       at SS alone would miss.
+     - A binary tree folded along the spine with seven 100-um segments and
+       eight buffers on every pin-to-tap path, the pin at the east end, and
+       no padding of a tap. ``make check-clock-tree`` runs at SS, TT and FF
+       and reports the levels' means, the taps' spread and every port
+       register against 47.15 ps.
+     - ``make check-clock-tree`` (in ``make signoff``), seen to fail on an
+       edited SPEF (``runs/trees_gap_1_1.rst``) and on top_clock_1 and
+       top_clock_2 (``runs/top_clock.rst``); sign-off's ``clocks`` check.
+   * - F3
+     - moderate
+     - Eight partitions at 39.0 mW make 312.0 mW, so a 320-mW cluster would
+       need the top's own logic at 8.0 mW, beyond its levers.
+     - The cluster's target is 321.0 mW, with the top's own logic held at
+       release 1.1's 8.94 mW.
+     - Both levels' sign-off power (``runs/make_signoff_3.rst``). Both
+       targets are missed: the partition's best is 39.95 mW and the top's
+       own logic 8.97 mW (``runs/part_tree.rst``, ``runs/top_clock.rst``).
+   * - F4
+     - moderate
+     - A ``clk`` pin in the middle channel would put the first buffer in the
+       spine 170 um from any row, and the cluster's insertion would move by
+       about 37 ps with the encoder's clock driver.
+     - The pin stays at the spine's east end, with the root buffer next to
+       it; the insertion cut comes from the folded tree and the partition's
+       own tree.
+     - ``doc/integration.rst`` (*Clocks*) and ``make check-clock-tree``.

@@ -405,6 +405,77 @@ capture cycle pulses one of the two clocks only. Setup is closed at SS
 (0.63 V, 100 C) and hold at SS and FF, with 28 ps of setup and 8 ps of hold
 uncertainty, 5% OCV and 10% on the SRAM's typical-only view.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the east end of the spine (x = 800 um), and its pin does
+not move: a pin in the middle channel would have no rows for 170 um, so its
+first buffer would sit in the spine and the cluster's insertion would move
+with the encoder's clock driver. From the pin a binary tree is folded along
+the spine: a root buffer beside the pin, a trunk of three buffers 100 um
+apart to a fork at x = 400 um, on each side a branch buffer and a second
+fork (x = 200 and 600 um), and one tap at the centre of each column (x =
+100, 300, 500 and 700 um). Every pin-to-tap path has seven 100-um segments
+on M4 and M5 with twice the minimum width and spacing, and eight LVT
+buffers (BUFx12f, BUFx16f at the forks), so the taps match at every corner
+without padding. Each tap drives the ``clk`` pins of its column's two
+partitions, which face the spine, and the local tree of the spine's
+registers in its 200-um stretch. A local tree is built of the partition's
+tree cells (LVT BUFx12f, BUFx16f and BUFx24), and a chain of LVT buffers in
+front of its root, or a feed from one stage further up the tap's path,
+matches its registers to the partitions' mean arrival at the slow and the
+fast corner together. ``hclk`` (52 registers) keeps a local tree. Shift
+mode uses the same distribution.
+
+The derivation, with the figures measured on the layouts of commit 5c1cf64
+(``runs/top_clock.rst``, top_clock_3, and ``runs/part_tree.rst``, so_tree1),
+as means over the taps, pins and registers:
+
+==========================================  ==========  ==========  ==========
+part of the path                            SS          TT          FF
+==========================================  ==========  ==========  ==========
+pin to tap output, 700 um and 8 buffers     341.8 ps    276.3 ps    238.6 ps
+the same per um                             0.49 ps     0.39 ps     0.34 ps
+tap output to partition pin (stub)          14.0 ps     13.9 ps     13.9 ps
+partition pin to its registers, in place    229.2 ps    171.7 ps    139.4 ps
+partitions' registers from the ``clk`` pin  585.0 ps    461.9 ps    391.9 ps
+top's registers from the ``clk`` pin        586.1 ps    458.4 ps    386.0 ps
+cluster's mean insertion                    585.0 ps    461.8 ps    391.6 ps
+==========================================  ==========  ==========  ==========
+
+A partition alone, from its ``clk`` port with the port's assumed BUFx4
+driver, has 246.9 ps at SS (so_tree1); driven by a tap, its
+root buffer sees a sharper edge and the same registers come 17.7 ps
+earlier. The plan's estimate was 700 um at about 0.48 ps/um, about 25 ps of
+tap and stub, and the partition's tree, under 620 ps at SS. The levels'
+means lie within 12.1 ps of each other at each corner, and the taps within
+12.1 to 14.8 ps.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the layouts and not the RTL. Its targets stand beside
+the specification's own limits, which do not change; a missed target is
+listed with its best figure and what limits it (``doc/release_1.2.rst``).
+
+=============================================  ==============  ====================  ======================
+figure                                         release 1.1     target of 1.2         specification's limit
+=============================================  ==============  ====================  ======================
+partition power at the workload                40.14 mW        at most 39.0 mW       --
+cluster power at the workload (top's run)      330.06 mW       at most 321.0 mW      --
+partition's own ``clk`` insertion at SS        298.2 ps        at most 260 ps, skew  --
+                                                               at most 30 ps
+mean ``clk`` insertion of the cluster at SS    719.4 ps        at most 620 ps        --
+clock balance between the levels               2% at SS        2% (18.9 ps) at SS,   2% of the period
+                                                               TT and FF
+top setup at SS, hold at FF (sign-off)         +2.9, +0.5 ps   at least +5, +3 ps    at least 0
+every other limit of the specification         met             met, SIGNOFF PASS     as in ``signoff/``
+                                                               at both levels
+=============================================  ==============  ====================  ======================
+
+The power targets are goals in the project's own sign-off configurations
+only once a layout meets them, since a goal that is missed fails the run.
+
 ``rst_n`` enters ``clk`` through a reset synchronizer and is registered again
 at each partition's pin, where it is a synchronous reset. ``hresetn`` is
 released on ``hclk`` by AHB-Lite and is used directly as a synchronous reset.

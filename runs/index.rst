@@ -59,4 +59,12 @@ supply_pins (top_ph2)  757b741+  mme_top   timing      +2.9    0      +0.5    --
 signoff_partition_6    4d64632   mme_part  sign-off    +21.3   0      +5.7    --        0    12,502   --
 top_signoff_8          4d64632   mme_top   release     +2.9    0      +0.5    --        0    5,301    --
 release_partition_2    4d64632   mme_part  release     +21.3   0      +5.7    --        0    12,502   --
+trees_gap_1_1          4d64632   mme_top   timing      +2.2    0      +8.3    --        --   --       --
+power_1_1              4d64632   both      power       --      --     --      --        --   --       --
+part_tree (so_tree1)   26ee35f+  mme_part  timing      +14.4   0      +9.3    --        --   --       --
+part_tree (so_tree2)   26ee35f+  mme_part  timing      +18.9   0      +9.0    --        --   --       --
+top_clock_1            26ee35f+  mme_top   timing      +20.3   0      +10.0   --        --   --       --
+top_clock_2            26ee35f+  mme_top   timing      +19.5   0      +11.1   --        --   --       --
+top_clock_3            5c1cf64   mme_top   timing      +21.5   0      +9.1    --        --   --       --
+top_clock_4 (trial)    26ee35f+  mme_top   timing      +4.9    0      -0.7    --        --   --       --
 =====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
