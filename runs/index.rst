@@ -67,4 +67,7 @@ top_clock_1            26ee35f+  mme_top   timing      +20.3   0      +10.0   --
 top_clock_2            26ee35f+  mme_top   timing      +19.5   0      +11.1   --        --   --       --
 top_clock_3            5c1cf64   mme_top   timing      +21.5   0      +9.1    --        --   --       --
 top_clock_4 (trial)    26ee35f+  mme_top   timing      +4.9    0      -0.7    --        --   --       --
+release_partition_3    dfdc8b0   mme_part  release     +14.4   0      +9.3    --        0    12,400   56.1%
+top_signoff_9          dfdc8b0   mme_top   release     +21.5   0      +9.1    --        0    5,037    --
+make_signoff_3 (flat)  dfdc8b0   both      timing      +3.7    0      +9.1    --        --   --       --
 =====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========

@@ -26,7 +26,7 @@ mme_top,exceptions,15
 mme_top,hold_slack_ns,0.009063
 mme_top,max_delays_ns,10.943
 mme_top,period_ns,0.943
-mme_top,power_mw,330.06
+mme_top,power_mw,328.569
 mme_top,region_time,7944
 mme_top,setup_slack_ns,0.021515
 mme_top,synth_cells,15043

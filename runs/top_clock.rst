@@ -73,21 +73,21 @@ matched. The flow's stretch matching, from ``4_1_cts.log``::
 
 Sign-off's timing and the balance check:
 
-=====================================  =============  =============  =============  =============
-figure                                 top_clock_1    top_clock_2    top_clock_3    top_clock_4
-=====================================  =============  =============  =============  =============
-setup, func, SS (ps)                   +20.3          +19.5          +21.5          +4.9
-hold, func, FF (ps)                    +10.0          +11.1          +9.1           -0.7
-top's own power (mW)                   8.45           --             8.97           8.20
-levels from the top's mean, SS (ps)    -19.2 to +8.8  -5.9 to +14.5  -10.6 to +6.5  --
-levels from the top's mean, TT (ps)    -0.3 to +25.2  +5.5 to +24.1  -4.9 to +10.3  --
-levels from the top's mean, FF (ps)    +9.4 to +33.2  +11.4 to +28.9 -1.9 to +12.1  --
-taps' spread, SS / TT / FF (ps)        26.5 / 24.2 /  18.9 / 17.4 /  14.8 / 13.1 /  --
-                                       --             16.3           12.1
-port registers, worst from the mean    22.7 ps (SS)   32.6 ps (FF)   36.0 ps (SS)   --
-balance check                          FAIL at all    FAIL at TT,    pass at all    not run
-                                       three          FF             three
-=====================================  =============  =============  =============  =============
+=====================================  ================  ================  ================  ================
+figure                                 top_clock_1       top_clock_2       top_clock_3       top_clock_4
+=====================================  ================  ================  ================  ================
+setup, func, SS (ps)                   +20.3             +19.5             +21.5             +4.9
+hold, func, FF (ps)                    +10.0             +11.1             +9.1              -0.7
+top's own power (mW)                   8.45              --                8.97              8.20
+levels from the top's mean, SS (ps)    -19.2 to +8.8     -5.9 to +14.5     -10.6 to +6.5     --
+levels from the top's mean, TT (ps)    -0.3 to +25.2     +5.5 to +24.1     -4.9 to +10.3     --
+levels from the top's mean, FF (ps)    +9.4 to +33.2     +11.4 to +28.9    -1.9 to +12.1     --
+taps' spread, SS / TT / FF (ps)        26.5 / 24.2 /     18.9 / 17.4 /     14.8 / 13.1 /     --
+                                       --                16.3              12.1
+port registers, worst from the mean    22.7 ps (SS)      32.6 ps (FF)      36.0 ps (SS)      --
+balance check                          FAIL at all       FAIL at TT,       pass at all       not run
+                                       three             FF                three
+=====================================  ================  ================  ================  ================
 
 The top's own power is the sign-off power run's ``power_mw`` with the
 partitions counted at zero, since a partition's power enters the top's run
@@ -127,7 +127,14 @@ Causes and fixes
   so the layout was not taken; its balance was not checked.
 
 top_clock_3 is the layout of commit 5c1cf64 and the one that ``make signoff``
-builds. The input hold pass (``tools/port_hold.tcl``) found no input path
+builds. No script before the tree step changed in this job. Its global route ended with 754 tracks of overflow on 739 gcell
+edges against the adjusted capacity, all with free tracks and none of the
+die above 100% (``5_1_grt.log``)::
+
+    [INFO GRT-9010] 739 gcell edges exceed the adjusted capacity by 754 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (549.5, 173.3) (551.8, 175.6) um: 105% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+and detailed routing left no marker in sign-off's ``routing`` check. The input hold pass (``tools/port_hold.tcl``) found no input path
 under its 11-ps aim on any of these layouts, changed no cell, and was taken
 out of the flow; sign-off reads the fill inputs' hold at +17.1 ps at FF on
 top_clock_1.
