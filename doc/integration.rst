@@ -11,16 +11,15 @@ Every figure names the run that gave it. The runs are these:
 =====================  ========  ================================================
 run                    level     kind
 =====================  ========  ================================================
-signoff_partition_6    mme_part  whole sign-off run, SIGNOFF PASS
-top_signoff_8          mme_top   whole sign-off run with the release bars,
+release_partition_3    mme_part  whole sign-off run with the release bars,
                                  SIGNOFF PASS
-release_partition_2    mme_part  whole sign-off run with the release bars,
+top_signoff_9          mme_top   whole sign-off run with the release bars,
                                  SIGNOFF PASS
-make_signoff_2         both      the project's own checks and the hand-off views
+make_signoff_3         both      the project's own checks and the hand-off views
 =====================  ========  ================================================
 
-All of them ran on the release layouts, built from commit 4d64632 into an
-empty build folder (``runs/make_signoff_2.rst``).
+All of them ran on the release layouts, built from commit dfdc8b0 into an
+empty build folder by one ``make signoff`` (``runs/make_signoff_3.rst``).
 
 Clocks
 ------
@@ -28,27 +27,35 @@ Clocks
 =====  ========  ====================  ========  ========  ========  ========  ==================
 clock  period    sinks                 mean, SS  mean, TT  mean, FF  skew, SS  run
 =====  ========  ====================  ========  ========  ========  ========  ==================
-clk    943 ps    top, 7,714 registers  719.4 ps  546.3 ps  443.3 ps  53.6 ps   top_signoff_8
-clk    943 ps    partitions, 8 x       707.8 to  not       not       112 ps    make_signoff_2
-                 18,923 clock pins     736.8 ps  measured  measured            (flat check)
-hclk   2,500 ps  top, 52 registers     154.2 ps  105.9 ps  78.5 ps   --        top_signoff_8
+clk    943 ps    top, 7,714 registers  586.1 ps  458.4 ps  386.0 ps  54.3 ps   make_signoff_3
+clk    943 ps    partitions, 8 x       575.5 to  453.5 to  384.2 to  84.5 ps   make_signoff_3
+                 18,923 clock pins     592.6 ps  468.7 ps  398.1 ps
+hclk   2,500 ps  top, 52 registers     96.7 ps   73.7 ps   60.7 ps   9.4 ps    make_signoff_3
 =====  ========  ====================  ========  ========  ========  ========  ==================
 
 The means are insertion delays from the cluster's ``clk`` and ``hclk`` ports to the registers'
-clock pins, midway between early and late arrival. The partitions' row comes from
-``make check-clock-tree``, which times the whole cluster flat at SS. A partition alone, from its
-``clk`` pin, has a mean of 298.2 ps at SS, 214.8 ps at TT and 167.8 ps at FF, with 29.5 ps of
-skew (signoff_partition_6).
+clock pins, midway between early and late arrival, from ``make check-clock-tree``, which times the
+whole cluster flat at SS, TT and FF on the sign-off runs' parasitics. The partitions' skew is that
+of all their registers from the ``clk`` port. A partition alone, from its ``clk`` port driven by
+the assumed BUFx4, has a mean of 246.9 ps at SS, 182.4 ps at TT and 147.1 ps at FF, with 25.4 ps
+of skew (release_partition_3); driven by a tap of the top it comes some 18 ps
+earlier at SS.
 
-The registers of the top set the reference. Its clock tree ends at the ``clk`` pin of each partition
-and delays that pin with buffers until the partition's registers reach the same mean as the top
-registers. On the release layout the eight partitions' means lie -11.7 to +17.2 ps from the top's, and
-the mean over all registers of the cluster is 717.4 ps at SS. Integration should balance the
-encoder's registers that face the cluster's ports to the top's mean, 719.4 ps after the edge at the
-``clk`` port at SS (546.3 ps at TT, 443.3 ps at FF), and the AHB master's registers to 154.2 ps
-after the ``hclk`` port at SS. The registers next to the ports lie within 28.9 ps of the ``clk``
-mean (762 registers, limit 47.2 ps) and within 0.9 ps of the ``hclk`` mean (49 registers) at SS
-(top_signoff_8).
+The ``clk`` pin stays at the east end of the spine. From it a binary tree is folded along the
+spine with the same wire and the same eight buffers on every path to the four taps at the column
+centres, and each tap drives its column's two partition pins and the local tree of the spine's
+registers in its stretch (*Chumphon-MME specification*, *Clock distribution*). No buffer delays a
+partition pin. The eight partitions' means lie -10.6 to +6.5 ps from the top's at SS, -4.9 to
++10.3 ps at TT and -1.9 to +12.1 ps at FF, and the mean over all registers of the cluster is
+585.0 ps at SS (461.8 ps at TT, 391.6 ps at FF). The root buffer stands next to the pin; how much
+the insertion moves with the encoder's clock driver was not measured.
+
+Integration should balance the encoder's registers that face the cluster's ports to the top's
+mean, 586.1 ps after the edge at the ``clk`` port at SS (458.4 ps at TT, 386.0 ps at FF), and the
+AHB master's registers to 96.7 ps after the ``hclk`` port at SS (73.7 ps at TT, 60.7 ps at FF).
+The registers next to the ports lie within 36.0 ps of the ``clk`` mean at SS, 29.9 ps at TT and
+27.1 ps at FF (744 registers, limit 47.15 ps), and within 7.6 ps of the ``hclk`` mean (41
+registers) (make_signoff_3).
 
 ``clk`` and ``hclk`` are asynchronous and need no phase or frequency relation. Values cross between
 them through four-phase request and acknowledge handshakes with two-flop synchronizers. The
@@ -91,17 +98,17 @@ remove.
 The budgets count from the clock pin of one register, the top's register whose clock arrival lies
 nearest the mean. The hand-off SDC names it with ``-reference_pin``, one SDC a corner, since the
 register differs from corner to corner. On the release layout the sign-off run chose these
-(top_signoff_8):
+(top_signoff_9):
 
 =====  ======  ==========================================================
 clock  corner  reference pin
 =====  ======  ==========================================================
-clk    SS      ``u_dispatch.u_buffer.g_row[11].store[53]$_DFF_P_/CLK``
-clk    TT      ``u_dispatch.u_headers.g_row[0].store[3]$_DFFE_PP_/CLK``
-clk    FF      ``u_dispatch.u_buffer.g_row[29].store[50]$_DFF_P_/CLK``
-hclk   SS      ``u_ahb_regs.transfer_index[0]$_DFFE_PP_/CLK``
-hclk   TT      ``u_ahb_regs.ahb_hrdata[22]$_SDFFE_PP0P_/CLK``
-hclk   FF      ``u_ahb_regs.ahb_hrdata[13]$_SDFFE_PP0P_/CLK``
+clk    SS      ``u_dispatch.u_buffer.g_row[5].store[81]$_DFF_P_/CLK``
+clk    TT      ``u_dispatch.u_buffer.g_row[2].store[36]$_DFF_P_/CLK``
+clk    FF      ``u_dispatch.u_buffer.g_row[16].store[110]$_DFF_P_/CLK``
+hclk   SS      ``u_ahb_regs.ahb_hrdata[6]$_SDFFE_PP0P_/CLK``
+hclk   TT      ``u_ahb_regs.ahb_hrdata[27]$_SDFFE_PP0P_/CLK``
+hclk   FF      ``u_ahb_regs.ahb_hrdata[24]$_SDFFE_PP0P_/CLK``
 =====  ======  ==========================================================
 
 A new layout can choose other registers, and the hand-off SDC of the delivered layout is the one
@@ -112,15 +119,13 @@ so that it reaches the port within the input budget (425 ps for a job beat at 94
 output is valid at the port at most 943 ps less its budget after the reference edge (563 ps for
 results), leaving the budget for the encoder's wiring and setup. Because the minima are zero, the
 cluster meets hold for inputs that change at the reference edge or later, and its outputs change
-no earlier than that edge. The fill inputs have the least margin. On the release layout the worst
-setup is +2.9 ps at SS (``fill_data[84]`` into ``u_fill.head``) and the worst hold +0.5 ps at FF
-(``fill_data[55]`` into ``u_fill.head``), while the outputs keep +166.3 ps of setup and +56.5 ps
-of hold (top_signoff_8). The fill inputs' setup and hold leave only a few ps between them at
-sign-off, because their registers' gated clock and the reference register lie on different
-branches of the tree and the input delay counts from the reference's early arrival without
-reconvergence credit. The layout closes them with a hold pass of its own on the input ports
-(``runs/supply_pins.rst``). Timed flat with the partitions' netlists, the fill inputs keep +2.2 ps
-of setup at SS and +1.7 ps of hold at FF (make_signoff_2).
+no earlier than that edge. On the release layout the fill inputs' worst setup is +21.5 ps at SS
+(``fill_data[98]`` into ``u_fill.skid``) and their worst hold +20.2 ps at FF (``fill_data[191]``
+into ``u_fill.skid``); the job inputs keep +49.8 ps and +29.2 ps, and the outputs +178.7 ps of
+setup and +67.9 ps of hold (top_signoff_9). Release 1.1 left the fill inputs
++2.9 and +0.5 ps, with 719.4 ps of insertion at SS under 5% OCV and no reconvergence credit
+between the reference register and the fill registers; the designed distribution took some 130
+ps of that insertion away, and no pass on the input ports is needed any more.
 
 Resets
 ------
@@ -146,7 +151,7 @@ and each domain sees the other's reset state through a synchronizer. While the c
 ``job_ready``, ``fill_ready`` and ``res_valid`` stay low from the third edge until some cycles after
 ``rst_n`` rises. After a core reset the next update of each partition must be a whole window. The
 four-state check (``make check-reset-x``) sees no control output unknown once both resets have
-acted, on the RTL and on the release netlists (make_signoff_2). Note that ``test_mode``
+acted, on the RTL and on the release netlists (make_signoff_3). Note that ``test_mode``
 bypasses the reset synchronizers and must be held low in functional operation.
 
 Scan and test
@@ -155,7 +160,7 @@ Scan and test
 The test ports are ``scan_en``, ``test_mode``, ``scan_in[33:0]`` and ``scan_out[33:0]``. All flops
 are scan flops without asynchronous reset, and clock gates take ``scan_en`` as their test enable.
 There are 34 chains, as ``make check-scan-shift`` traced and shifted them on the netlists of the
-release layouts (make_signoff_2):
+release layouts (make_signoff_3):
 
 ==========  ====================================================  ========  =====  =====
 chains      content                                               flops     clock  pins
@@ -180,8 +185,8 @@ low, through the clock gates' test enables and the reset synchronizers' bypass) 
 ``scan_en`` into every scan enable and clock gate, with setup at SS and hold at FF. In test mode
 ``rst_n`` reaches the registers through the synchronizers' bypass and is timed against the mean
 arrival like any port. The release layouts pass the shift mode at both levels, with setup
-+3,733 ps (SS) and hold +5.7 ps (FF) in the partition (signoff_partition_6) and +3,499 ps and
-+0.5 ps at the top (top_signoff_8), and flat (+3,516 ps and +1.7 ps, make_signoff_2). The layouts of release 1.0, timed
++3,705.6 ps (SS) and hold +9.3 ps (FF) in the partition (release_partition_3) and +3,387.9 ps
+and +9.1 ps at the top (top_signoff_9), and flat (+3,409.6 ps and +9.1 ps, make_signoff_3). The layouts of release 1.0, timed
 so, missed hold by 15.5 ps at five scan enables of the partition (``runs/capture_timing.rst``).
 
 ``scan_en`` must change only while the clocks run at the shift period, where it has the shift
@@ -191,8 +196,8 @@ that layout repairs its hold (against both clocks at the top). Sign-off times th
 10 ns with no exception.
 
 Each capture cycle must pulse exactly one of ``clk`` and ``hclk``, and patterns must follow this
-protocol. The clocks stay asynchronous in test, and their mean insertions differ by 565 ps at SS
-(719.4 and 154.2 ps, top_signoff_8), so a cycle that pulsed both could take a value launched on
+protocol. The clocks stay asynchronous in test, and their mean insertions differ by 489 ps at SS
+(586.1 and 96.7 ps, make_signoff_3), so a cycle that pulsed both could take a value launched on
 ``hclk`` into ``clk`` registers in the same cycle. The constraints bound the crossings in shift
 mode as in functional operation, with no hold check, which holds only under this protocol.
 
@@ -215,7 +220,7 @@ The done, refused and fail bits stay until the next start or core reset. Because
 overwrites the caches, the next update of each partition must be a whole window.
 
 ``make check-bist-gates`` runs this sequence in the simulator on the final netlists of both levels
-and passes when all 64 banks pass. On the release netlists (make_signoff_2) the
+and passes when all 64 banks pass. On the release netlists (make_signoff_3) the
 test took 2,609 ``clk`` cycles (2.46 us at 943 ps) from the start to ``bist_done``, with 40 reads of
 ``STATUS``. ``make check-bist-gates-faults`` gives one bank after another a stuck bit, and on the
 same netlists it named each of the 64 faults at its own bank.
@@ -272,13 +277,13 @@ north row    18.944    268.86 to 287.81, 325.53 to 344.47, 382.19 to 401.14
 
 The widths are a ninth of the row height rounded up to whole M6 tracks (0.064 um). On the release
 layout the floorplan check found 33.6% of the M6 tracks free in each partition row and 34.0% in
-the spine (``make check-floorplan-top``, make_signoff_2).
+the spine (``make check-floorplan-top``, make_signoff_3).
 
 The supply enters from a bump array over the whole die, with 16-um pads on a 50-um pitch, columns
 at x = 25 to 775 um and VDD and VSS on alternate rows. A VDD row runs along the middle of the
 spine, and each partition, mirrored or not, sees the same 16 bumps (8 of each net). Each pad
 covers two or three M9 straps of its net. ``make bumps LEVEL=mme_top`` writes the full table
-(make_signoff_2):
+(make_signoff_3):
 
 =====  ============================  =============  =====
 net    rows (y, um)                  bumps per row  bumps
@@ -292,23 +297,23 @@ The supply is 0.7 V. Power is that of the peak workload at TT in the functional 
 =====================  ========  ========  =================================
 level                  power     current   run
 =====================  ========  ========  =================================
-``mme_part``, each     40.14 mW  57.3 mA   signoff_partition_6
-cluster                330.1 mW  472 mA    top_signoff_8
-top cells alone        8.9 mW    13 mA     top_signoff_8
+``mme_part``, each     39.95 mW  57.1 mA   release_partition_3
+cluster                328.6 mW  469 mA    top_signoff_9
+top cells alone        8.97 mW   13 mA     top_signoff_9
 =====================  ========  ========  =================================
 
 The grid is sized for a static drop of 3% of VDD at 1.25 times the peak,
-412.6 mW for the cluster, of which 1.25% is the partition's and 1.75% the
+410.7 mW for the cluster, of which 1.25% is the partition's and 1.75% the
 top's. The partition's supply pins are M6 rectangles at the landings of the
 top's M7 straps (798 VDD, 819 VSS), and both levels' analyses take its
 current there. They hold only while the M7 pitch and offset, the column
 pitch and the mirroring of the south row stay as they are
 (*Chumphon-MME power grid and bumps*, *Supply pins at the landings*). The
-partition's drop is 0.86% on VDD and 0.87% on VSS (6.0 and 6.06 mV,
-signoff_partition_6), and the top's reads 0.54% on VDD and 0.60% on VSS in
-the sign-off analysis (top_signoff_8). Every partition instance in its top
-context stays under 1.47% on VDD and 1.54% on VSS at 1.25 times the peak
-(``make check-ir``, make_signoff_2).
+partition's drop is 0.90% on VDD and 0.83% on VSS (6.28 and 5.83 mV,
+release_partition_3), and the top's reads 0.52% on VDD and 0.57% on VSS in
+the sign-off analysis (top_signoff_9). Every partition instance in its top
+context stays at or under 1.52% on VDD and 1.50% on VSS at 1.25 times the peak
+(``make check-ir``, make_signoff_3).
 
 Estimates
 ---------
@@ -321,9 +326,9 @@ since the kit has no layout for it.
 
 The top's sign-off times each partition by its abstract and timing models. Its slack, its port
 budgets and reference registers, the arrival at the partitions' clock pins, its power (each
-partition counted at the 40.14 mW of signoff_partition_6) and its drop rest on those models. The
+partition counted at the 39.95 mW of release_partition_3) and its drop rest on those models. The
 flat checks of the release layouts time the full netlists and parasitics of both levels instead
-(setup +2.2 ps at SS and hold +1.7 ps at FF, both on fill inputs, make_signoff_2). Activity for power comes from a
+(setup +3.7 ps at SS, inside ``u_part2``, and hold +9.1 ps at FF, make_signoff_3). Activity for power comes from a
 simulation without cell delays and leaves glitch power out.
 
 Open items

@@ -122,9 +122,9 @@ command measures it.
 =====================  ========  ========  ===================  ===================
 level                  power     current   current x 1.25       run
 =====================  ========  ========  ===================  ===================
-``mme_part``, each     40.14 mW  57.3 mA   71.7 mA              signoff_partition_6
-top cells              8.9 mW    12.8 mA   15.9 mA              top_signoff_8
-cluster                330.1 mW  472 mA    589 mA               top_signoff_8
+``mme_part``, each     39.95 mW  57.1 mA   71.3 mA              release_partition_3
+top cells              8.97 mW   12.8 mA   16.0 mA              top_signoff_9
+cluster                328.6 mW  469 mA    587 mA               top_signoff_9
 =====================  ========  ========  ===================  ===================
 
 Drop budget
@@ -144,10 +144,10 @@ partition's net in one node and takes the partition's current there, so the
 current enters the partition through the V6 vias at its landings and
 nowhere else. ``make check-ir`` shows this from the analysis's own current
 file on every run: at each instance all 798 VDD and 819 VSS landings carry
-current, they carry the partition's whole 57.3 mA, and no V6 current enters
-the partition elsewhere (make_signoff_2, on top_signoff_8). Because the node
+current, they carry the partition's whole 57.1 mA, and no V6 current enters
+the partition elsewhere (make_signoff_3, on top_signoff_9). Because the node
 ties the landings together, the current crowds at the landings nearest the
-bumps (up to 0.51 mA a landing, 0.072 mA on average).
+bumps (up to 0.51 mA a landing, 0.072 mA on average on VDD).
 
 The project's own analysis (``make ir-landings``) solves the same grid,
 powers and bump sources with each landing made a pin of its own, so that
@@ -173,23 +173,24 @@ of 0.7 V on both rails. The top's own cells are held to the same 3%.
 -------------  ---------------------------  ---------------------------
 instance       top mV   own mV   sum 1.25x  top mV   own mV   sum 1.25x
 =============  =======  =======  =========  =======  =======  =========
-``u_part0``       2.14     6.00      1.45%     2.50     6.06      1.53%
-``u_part1``       2.12     6.00      1.45%     2.48     6.06      1.53%
-``u_part2``       2.12     6.00      1.45%     2.48     6.06      1.52%
-``u_part3``       2.08     6.00      1.44%     2.48     6.06      1.53%
-``u_part4``       2.23     6.00      1.47%     2.56     6.06      1.54%
-``u_part5``       2.21     6.00      1.47%     2.56     6.06      1.54%
-``u_part6``       2.20     6.00      1.47%     2.55     6.06      1.54%
-``u_part7``       2.16     6.00      1.46%     2.56     6.06      1.54%
-top cells         3.76     0.00      0.67%     4.17     0.00      0.74%
+``u_part0``       2.13     6.28      1.50%     2.49     5.83      1.48%
+``u_part1``       2.11     6.28      1.50%     2.47     5.83      1.48%
+``u_part2``       2.11     6.28      1.50%     2.46     5.83      1.48%
+``u_part3``       2.07     6.28      1.49%     2.47     5.83      1.48%
+``u_part4``       2.22     6.28      1.52%     2.55     5.83      1.50%
+``u_part5``       2.19     6.28      1.51%     2.54     5.83      1.49%
+``u_part6``       2.19     6.28      1.51%     2.54     5.83      1.49%
+``u_part7``       2.15     6.28      1.50%     2.55     5.83      1.50%
+top cells         3.61     0.00      0.65%     3.98     0.00      0.71%
 =============  =======  =======  =========  =======  =======  =========
 
 The top's figures come from the project's own analysis with a pin for each
 landing (``make ir-landings``) on the release layout and the power of
-top_signoff_8, and the partition's own from signoff_partition_6, all in
-make_signoff_2. The sign-off analysis itself reads 0.63 to 0.80 mV at the
-node that joins each partition's landings and 0.54% (VDD) and 0.60% (VSS)
-at its worst node, a clock buffer of the spine (top_signoff_8). For the
+top_signoff_9, and the partition's own from release_partition_3, all in
+make_signoff_3. The sign-off analysis itself reads 0.62 to 0.80 mV at the
+node that joins each partition's landings and 0.52% (VDD) and 0.57% (VSS)
+at its worst node, ``clock_branch_west_2`` of the clock trunk
+(top_signoff_9). For the
 top's cells the table gives the sign-off analysis's worst cell, with
 nothing of a partition's own.
 
@@ -200,8 +201,8 @@ Drop maps
 at 1.25 times the peak, each to full scale at its level's share of the
 budget (1.75% for the top, 1.25% for the partition). In the top's maps
 every partition is coloured by the top's drop at its own landings, and the
-spine by the sign-off analysis's drop at its cells (top_signoff_8). The
-partition's maps come from its own run (signoff_partition_6).
+spine by the sign-off analysis's drop at its cells (top_signoff_9). The
+partition's maps come from its own run (release_partition_3).
 
 .. image:: images/ir_mme_top_VDD.png
    :width: 420
@@ -232,4 +233,6 @@ partition, fed at the 10-um landings   0.89%     0.89%     signoff_partition_4
 partition, fed at the 5-um landings    0.852%    0.853%    signoff_partition_5
 M7 on 5 um, pins at the landings       0.54%     0.60%     top_signoff_8
 partition, fed at its landing pins     0.857%    0.866%    signoff_partition_6
+release 1.2: designed clock, top       0.516%    0.568%    top_signoff_9
+release 1.2: partition's new tree      0.897%    0.832%    release_partition_3
 =====================================  ========  ========  ============================
