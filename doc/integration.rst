@@ -47,8 +47,9 @@ centres, and each tap drives its column's two partition pins and the local tree 
 registers in its stretch (*Chumphon-MME specification*, *Clock distribution*). No buffer delays a
 partition pin. The eight partitions' means lie -10.6 to +6.5 ps from the top's at SS, -4.9 to
 +10.3 ps at TT and -1.9 to +12.1 ps at FF, and the mean over all registers of the cluster is
-585.0 ps at SS (461.8 ps at TT, 391.6 ps at FF). The root buffer stands next to the pin; how much
-the insertion moves with the encoder's clock driver was not measured.
+585.0 ps at SS (461.8 ps at TT, 391.6 ps at FF). The root buffer stands next to the pin, and the
+edge that the encoder's clock driver gives there moves the insertion of the whole cluster (see
+*Insertion and the clock edge*).
 
 Integration should balance the encoder's registers that face the cluster's ports to the top's
 mean, 586.1 ps after the edge at the ``clk`` port at SS (458.4 ps at TT, 386.0 ps at FF), and the
@@ -62,6 +63,41 @@ them through four-phase request and acknowledge handshakes with two-flop synchro
 constraints bound each crossing to one ``clk`` period without a hold check. In shift mode both
 clocks run at 10 ns and stay asynchronous, no scan chain mixes them, and a capture cycle pulses
 only one of them (see *Scan and test*).
+
+Insertion and the clock edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The means above hold for the ``BUFx4_ASAP7_75t_R`` that the constraints put on every input, which
+gives a rising edge of 21.0 ps at the ``clk`` pin at SS, 14.2 ps at TT and 10.7 ps at FF. The
+table gives the cluster's mean over all 159,098 ``clk`` registers and the top's mean for that edge
+and for edges of 10 and 70 ps at the pin. 10 ps stands for a strong clock buffer close to the pin,
+and 70 ps for a weak driver or a long wire on the encoder's side, beyond the 55-ps slew to which
+the cluster's own trees are built. ``make clock-insertion-table`` measured them on the release 1.2
+layouts of commit dfdc8b0. It times the cluster flat as ``make check-clock-tree`` does and assigns
+each edge at the pin in place of the driving cell.
+
+======  ===================  ============  ==========  ==============
+corner  edge at ``clk`` pin  cluster mean  top's mean  cluster change
+======  ===================  ============  ==========  ==============
+SS      21.0 ps (BUFx4)      585.0 ps      586.1 ps    0.0 ps
+SS      10 ps                582.3 ps      583.3 ps    -2.8 ps
+SS      70 ps                593.5 ps      594.5 ps    +8.5 ps
+TT      14.2 ps (BUFx4)      461.8 ps      458.4 ps    0.0 ps
+TT      10 ps                461.0 ps      457.6 ps    -0.8 ps
+TT      70 ps                468.9 ps      465.5 ps    +7.1 ps
+FF      10.7 ps (BUFx4)      391.6 ps      386.0 ps    0.0 ps
+FF      10 ps                391.5 ps      386.0 ps    -0.1 ps
+FF      70 ps                397.2 ps      391.6 ps    +5.6 ps
+======  ===================  ============  ==========  ==============
+
+The top's mean moves with the cluster's to within 0.1 ps, so the edge shifts the whole cluster and
+leaves the balance between the levels as it is. Integration should balance the encoder's port
+registers to the top's mean for the edge that its own driver gives at the ``clk`` pin, read from
+this table. Balanced to the BUFx4 figures instead, a 70-ps edge takes about 5.6 ps from the fill
+inputs' hold margin at FF and a 10-ps edge about 2.8 ps from their setup margin at SS, which are
++20.2 and +21.5 ps (top_signoff_9). ``make clock-insertion-table`` repeats the measurement on a
+new layout, with the edges in ``CLOCK_TABLE_TRANSITIONS`` (ps, and ``default`` for the driving
+cell).
 
 Port timing
 -----------

@@ -2,6 +2,15 @@
 # their parasitics, in functional mode at the corner in CORNER
 set corner $::env(CORNER)
 set check "clock_tree $corner"
+
+# edges for the insertion table, in ps or default
+set transitions [expr {[info exists ::env(CLOCK_TRANSITIONS)] ? $::env(CLOCK_TRANSITIONS) : {}}]
+foreach transition $transitions {
+  if {$transition ne "default" && !([string is double -strict $transition] && $transition > 0)} {
+    puts "$check: CLOCK_TRANSITIONS holds $transition, neither default nor a transition in ps"
+    exit 2
+  }
+}
 source [file join [file dirname [info script]] flat_load.tcl]
 if {$::env(PARASITICS) eq "extracted" && [llength $unannotated]} { give_up "[llength $unannotated] drivers lack parasitics" }
 
@@ -135,6 +144,56 @@ foreach {clock patterns} {clk {fill_* job_* res_*} hclk {ahb_*}} {
   }
   puts [format "%s ports: worst %.1f ps from the mean, %d of %d registers beyond %.2f ps" \
     $clock [lindex $ranked 0 3] $beyond [dict size $found] $bound]
+}
+
+# clk insertion against the edge at the clk pin
+proc clk_means {} {
+  set cells {}
+  set top {}
+  foreach pin [all_registers -clock_pins] {
+    lassign [rising_arrival $pin] clock time
+    if {$clock ne "clk"} continue
+    set name [get_full_name $pin]
+    dict set cells [string range $name 0 [string last / $name]-1] $time
+    if {![regexp {^u_part[0-7]/} $name]} { lappend top $time }
+  }
+  list [mean [dict values $cells]] [mean $top]
+}
+
+# The driving cell of the constraints hides set_input_transition, so each edge is assigned at the pin
+# in its place. Removing the annotations gives the pin back to the driving cell.
+if {[llength $transitions]} {
+  set clock_port [get_ports clk]
+  set default_cluster [mean [lmap {cell record} $registers { lassign $record name own time; if {$own ne "clk"} continue; set time }]]
+  set default_top [dict get $top_mean clk]
+  puts ""
+  puts [format "%-16s %-8s %7s %10s %10s %8s" "" "edge" "pin ps" "cluster ps" "top ps" "shift ps"]
+  set assigned 0
+  foreach transition $transitions {
+    sta::remove_delay_slew_annotations
+    if {$transition eq "default"} {
+      set cluster $default_cluster
+      set top $default_top
+    } else {
+      set_assigned_transition $transition $clock_port
+      lassign [clk_means] cluster top
+      set assigned 1
+    }
+    puts [format "insertion %-6s %-8s %7.1f %10.1f %10.1f %+8.1f" $corner $transition \
+      [get_property $clock_port slew_max_rise] $cluster $top [expr {$cluster - $default_cluster}]]
+  }
+  sta::remove_delay_slew_annotations
+  if {$assigned} {
+    lassign [clk_means] cluster top
+    if {abs($cluster - $default_cluster) > 0.05 || abs($top - $default_top) > 0.05} {
+      puts [format "insertion %s: FAIL, with the driving cell back the means are %.1f and %.1f ps, not %.1f and %.1f ps" \
+        $corner $cluster $top $default_cluster $default_top]
+    } else {
+      puts "insertion $corner: done, the driving cell is back and gives the check's means again"
+    }
+  } else {
+    puts "insertion $corner: done"
+  }
 }
 
 puts ""
