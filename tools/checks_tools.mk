@@ -56,7 +56,7 @@ check-clock-tree: $(CHECK_SEQ_FILES) $(CHECK_ESTIMATES)
 	  log=$(CHECKS)/clocks/clock_tree_$$corner.log; \
 	  CORNER=$$corner SEQ_LIBS=$(CHECK_SEQ_LIBS) TOP_NETLIST=$(CHECK_TOP_NETLIST) PART_NETLIST=$(CHECK_PART_NETLIST) \
 	  TOP_SPEF=$(call check_spef,mme_top,$$corner) PART_SPEF=$(call check_spef,mme_part,$$corner) PARASITICS=$(CHECK_PARASITICS) \
-	  $(CHECK_LOCK) laypnr -threads 4 -exit scripts/clock_tree.tcl > $$log 2>&1; \
+	  CLOCK_TRANSITIONS="$(CLOCK_TRANSITIONS)" $(CHECK_LOCK) laypnr -threads 4 -exit scripts/clock_tree.tcl > $$log 2>&1; \
 	  session=$$?; echo "== $$corner"; sed -n '/^clock /,$$p' $$log; \
 	  verdict=$$(grep -E "^clock_tree $$corner: (pass|FAIL)," $$log | tail -1); \
 	  if [ -z "$$verdict" ]; then grep -E "^clock_tree $$corner:|ERROR" $$log | tail -3; \
@@ -66,6 +66,25 @@ check-clock-tree: $(CHECK_SEQ_FILES) $(CHECK_ESTIMATES)
 	  case "$$verdict" in *": pass,"*) ;; *) status=1;; esac; \
 	  verdicts="$$verdicts$$verdict\n"; \
 	done; echo; printf '%b' "$$verdicts"; exit $$status
+
+# the cluster's clk insertion at each corner with other edges at the clk pin (in ps, default for the
+# constraints' driving cell), from the sessions of check-clock-tree
+CLOCK_TABLE_TRANSITIONS ?= default 10 70
+CLOCK_TABLE = $(CHECKS)/clocks/insertion_table.txt
+.PHONY: clock-insertion-table
+clock-insertion-table:
+	@mkdir -p $(CHECKS)/clocks
+	@rm -f $(CLOCK_TABLE)
+	@status=0; $(MAKE) --no-print-directory check-clock-tree CLOCK_TRANSITIONS="$(CLOCK_TABLE_TRANSITIONS)" || status=1; \
+	{ echo "clk insertion of the cluster from the clk pin, rising edge midway between early and late (laypnr)"; \
+	  echo "netlists $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST), parasitics $(CHECK_PARASITICS)"; \
+	  printf '%-6s %-8s %7s %10s %10s %8s\n' corner edge "pin ps" "cluster ps" "top ps" "shift ps"; } > $(CLOCK_TABLE).new; \
+	for corner in $(CHECK_CLOCK_CORNERS); do \
+	  log=$(CHECKS)/clocks/clock_tree_$$corner.log; \
+	  grep -E "^insertion $$corner +[^ :]+ " $$log | cut -d' ' -f2- >> $(CLOCK_TABLE).new; \
+	  grep -q "^insertion $$corner: done" $$log || { echo "clock_insertion $$corner: FAIL, no complete table, see $$log"; status=1; }; \
+	done; \
+	mv $(CLOCK_TABLE).new $(CLOCK_TABLE); echo; cat $(CLOCK_TABLE); exit $$status
 
 # a shift through all 34 chains of the final netlists, against the chains traced in them
 check-scan-shift: $(CHECK_OWN_MODELS)
