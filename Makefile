@@ -208,7 +208,13 @@ SIGNOFF_FLAGS ?=
 signoff-level: $(FINAL)/$(LEVEL).def $(SRAM_VIEW)
 	flock /tmp/mme-signoff.lock signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(LEVEL)
 
-# both levels to GDS, their sign-off runs, partition first, and the project's own checks
+# the ECO'd top's sign-off run
+.PHONY: eco-signoff
+eco-signoff: $(ECO_FINAL)/mme_top.def $(SRAM_VIEW)
+	flock /tmp/mme-signoff.lock signoff run signoff/mme_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/mme_top_eco
+
+# both levels to GDS, the ECO on the top, the sign-off runs of the partition and the ECO'd top, and
+# the project's own checks
 signoff:
 	BUILD=$(BUILD) scripts/signoff_all.sh
 
@@ -217,9 +223,9 @@ CI = $(BUILD)/ci
 CI_CORES = 4
 CI_CORES_mme_top = 6
 PART_PLACED = $(BUILD)/mme_part/orfs/results/asap7/mme_part/base/3_place.def
-.PHONY: ci ci-model ci-place ci-early-mme_part ci-early-mme_top $(addprefix ci-bench-,$(LEVELS))
+.PHONY: ci ci-model ci-place ci-early-mme_part ci-early-mme_top $(addprefix ci-bench-,$(LEVELS)) ci-bench-mme_top_eco
 
-CI_PARTS = ci-model $(addprefix ci-bench-,$(LEVELS)) ci-flow ci-early-mme_part ci-early-mme_top
+CI_PARTS = ci-model $(addprefix ci-bench-,$(LEVELS)) ci-bench-mme_top_eco ci-flow ci-early-mme_part ci-early-mme_top
 ci: $(SRAM_VIEW)
 	$(MAKE) -k -j $(words $(CI_PARTS)) $(CI_PARTS)
 
@@ -230,6 +236,10 @@ ci-model:
 $(addprefix ci-bench-,$(LEVELS)): ci-bench-%: $(SRAM_VIEW)
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants \
 	  -j $(or $(CI_CORES_$*),$(CI_CORES)) --out $(CI)/$*
+
+# the ECO's configuration on the patched copy of the RTL and the bench
+ci-bench-mme_top_eco: $(SRAM_VIEW) $(ECO_SRC)/applied
+	signoff run signoff/mme_top_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI)/mme_top_eco
 
 # the partition through placement, its checks and its equivalence with the RTL
 ci-place:
@@ -246,7 +256,12 @@ ci-early-mme_top: $(SRAM_VIEW)
 	$(MAKE) LEVEL=mme_top NUM_CORES=$(CI_CORES) synth
 	flock /tmp/mme-signoff.lock signoff run signoff/mme_top.toml --early $(BUILD)/mme_top/synth/mme_top.v --out $(CI)/mme_top.early
 
+# the top that the project's own checks and the hand-off views read: the ECO'd top of release 1.3
+TOP_RUN ?= mme_top_eco
+
+include eco/eco.mk
 include tools/tools.mk
 include scripts/checks.mk
 include tools/checks_tools.mk
 include tools/handoff.mk
+include tools/eco_tools.mk

@@ -251,6 +251,9 @@ offset   name              type  domain  fields
                                          partition p at bit 8p + b
 0x14     ``BIST_FAIL1``    RO    clk     banks 32 to 63
 0x18     ``RESET_STATUS``  RO    hclk    bit 0: the core domain is in reset
+0x1C     ``COUNT``         RW    clk     bits 15:0 ``jobs``, bits 31:16
+                                         ``results``; write bit 0 as 1 to
+                                         clear both
 =======  ================  ====  ======  =====================================
 
 ``idle`` is 1 when no job packet is in the dispatcher, the order FIFO and the
@@ -282,6 +285,31 @@ until all engines report done. ``bist_done`` then rises, the fail bits are in
 The test overwrites the caches, so every partition's next update must be a
 whole window.
 
+Job and result counts
+~~~~~~~~~~~~~~~~~~~~~
+
+``COUNT.jobs`` counts the job packets taken at the job port, by the beat
+with ``job_last`` taken with ``job_ready``. ``COUNT.results`` counts the
+result packets sent, by the beat with ``res_last`` taken with ``res_ready``.
+Each field counts modulo 65,536 and wraps to zero, so the number of jobs in
+the cluster is ``jobs`` minus ``results`` modulo 65,536. A read returns both
+fields as they stood in one ``clk`` cycle.
+
+A write with bit 0 set clears both fields when ``STATUS.idle`` is 1 and no
+counted beat is still on its way to the counters. Otherwise the write gets an
+ERROR response and has no effect, so that the difference stays the number of
+jobs in the cluster. A write with bit 0 clear has no effect. The memory test
+takes no job and sends no result, so it leaves both fields.
+
+A register command reaches the core through a synchronizer, so a read or
+clear and a counted beat near it can fall in either order as seen from the
+ports. A read
+includes every packet whose counted beat was taken before the transfer's
+address phase, and none whose counted beat was taken after the transfer's
+response.
+
+``COUNT`` was added in release 1.3, as an ECO of the top's released layout.
+
 Resets
 ------
 
@@ -289,7 +317,7 @@ No port accepts a transfer while the logic behind it is in reset.
 
 A core reset (``rst_n`` low) clears the dispatcher, the order FIFO, the fill
 spine and its pending counts, the collector, the memory test sequencer,
-``CTRL`` and ``STATUS``, and every partition. Jobs in flight and partial
+``CTRL``, ``STATUS`` and ``COUNT``, and every partition. Jobs in flight and partial
 packets are dropped and their results never appear. ``rst_n`` passes a
 two-flop synchronizer, so the logic is reset from the third rising edge of
 ``clk`` with ``rst_n`` low, and ``rst_n`` must stay low for at least three
@@ -302,7 +330,7 @@ waiting for the core when the reset came is answered with ERROR.
 
 A fabric reset (``hresetn`` low) clears the AHB slave and the ``hclk`` side
 of the register handshake. The core keeps running, and ``CTRL`` keeps its
-value. A transfer in progress is abandoned. If its request had reached the
+value, as ``COUNT`` does. A transfer in progress is abandoned. If its request had reached the
 core, the command is done once and the core's acknowledge is withdrawn when
 it sees the request fall. After the reset, a new access to a core register
 waits until the acknowledge is low, so a command is never repeated or
@@ -382,6 +410,12 @@ register access to the core in reset    ERROR response, no effect
 AHB access during ``hresetn``           none is taken
 core reset during a register access     ERROR response
 fabric reset during a register access   command done at most once
+``COUNT`` read and a counted beat       free; the read counts every beat
+near it                                 taken before the address phase and
+                                        none taken after the response
+``COUNT`` clear with a job in flight,   ERROR response, counts kept
+the memory test running or a counted
+beat on its way
 updates in another order than jobs      not allowed; the source must not
                                         send it (it can deadlock both ports)
 jobs and updates, relative timing       free, within the rules above

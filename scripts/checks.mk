@@ -11,10 +11,10 @@ CHECK_MODES = func shift
 
 ifeq ($(CHECK_STAGE),final)
 CHECK_PART_DEF ?= $(BUILD)/mme_part/final/mme_part.def
-CHECK_TOP_DEF ?= $(BUILD)/mme_top/final/mme_top.def
+CHECK_TOP_DEF ?= $(BUILD)/$(TOP_RUN)/final/mme_top.def
 CHECK_PART_NETLIST ?= $(SIGNOFF_OUT)/mme_part/layout/final.v
-CHECK_TOP_NETLIST ?= $(SIGNOFF_OUT)/mme_top/layout/final.v
-check_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+CHECK_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(TOP_RUN)/layout/final.v
+check_spef = $(SIGNOFF_OUT)/$(if $(filter mme_top,$(1)),$(TOP_RUN),$(1))/parasitics/$(2).spef
 CHECK_PARASITICS = extracted
 else ifeq ($(CHECK_STAGE),place)
 CHECK_PART_DEF ?= $(BUILD)/mme_part/orfs/results/asap7/mme_part/base/3_place.def
@@ -26,6 +26,10 @@ CHECK_PARASITICS = estimate
 else
 $(error CHECK_STAGE is final or place)
 endif
+
+# the RTL of the top that the checks read: the patched copy for the ECO'd top
+CHECK_RTL_FILES ?= $(if $(filter mme_top_eco,$(TOP_RUN)),$(ECO_RTL_FILES),$(RTL_FILES))
+CHECK_RTL_READY = $(if $(filter mme_top_eco,$(TOP_RUN)),$(ECO_SRC)/applied)
 
 CHECK_PART_LEF ?= $(BUILD)/mme_part/abstract/mme_part.lef
 CHECK_PART_LIB ?= $(BUILD)/mme_part/abstract/mme_part_WC.lib
@@ -88,10 +92,10 @@ $(BIST_DIR)/own.v: $(CHECK_CELL_MODELS) FORCE
 # unchanged and must give the sign-off's worst nodes.
 IR_OWN = $(BUILD)/ir_own
 # the layouts the sign-off runs read, which the top's own flow may have replaced since
-IR_TOP_DEF ?= $(SIGNOFF_OUT)/mme_top/layout/final.def
+IR_TOP_DEF ?= $(SIGNOFF_OUT)/$(TOP_RUN)/layout/final.def
 IR_PART_DEF ?= $(SIGNOFF_OUT)/mme_part/layout/final.def
 IR_BUMPS ?= $(BUILD)/mme_top/reports/bump_sources.toml
-IR_TOP_SIGNOFF = $(SIGNOFF_OUT)/mme_top
+IR_TOP_SIGNOFF = $(SIGNOFF_OUT)/$(TOP_RUN)
 IR_PART_SIGNOFF = $(SIGNOFF_OUT)/mme_part
 IR_LANDINGS = $(IR_OWN)/landings
 IR_INPUTS = $(IR_TOP_DEF) $(CHECK_PART_LEF) $(IR_BUMPS) $(IR_TOP_SIGNOFF)/report.json \

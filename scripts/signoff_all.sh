@@ -1,6 +1,8 @@
 #!/bin/bash
-# Both levels from the RTL to GDS, the sign-off command on the partition and then on the top, and
-# the project's own checks, each step run even where an earlier one failed, ending with a summary.
+# Both levels from the RTL to GDS, the ECO on the top's routed database, the sign-off command on
+# the partition and then on the ECO'd top, and the project's own checks, each step run even where an
+# earlier one failed, ending with a summary. The released top is built as the ECO's start, and its
+# own sign-off is not run.
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
 summary=$build/signoff/summary.txt
@@ -28,10 +30,12 @@ step mme_part-signoff make LEVEL=mme_part signoff-level &
 part_signoff=$!
 step mme_top-final make LEVEL=mme_top final
 top_final=$?
+[ $top_final -eq 0 ] && { step eco-final make eco-final; top_final=$?; }
+[ $top_final -eq 0 ] && step eco-equivalence make eco-equivalence
 wait $part_signoff
 [ $top_final -eq 0 ] || { mv "$summary.new" "$summary"; exit 1; }
 step mme_top-bumps make LEVEL=mme_top bumps
-step mme_top-signoff make LEVEL=mme_top signoff-level
+step mme_top_eco-signoff make eco-signoff
 
 for check in check-scan-shift check-reset-x check-gate-enables check-flat-timing check-ir ir-calibrate \
   check-floorplan-top check-bist-gates check-bist-gates-faults handoff check-handoff; do

@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""Writes the [frozen] exceptions of the ECO's sign-off configuration from the ECO stage's lists."""
+import argparse
+import pathlib
+import re
+import sys
+
+BEGIN = "# exceptions, written by make eco-frozen from the ECO stage's lists"
+END = "# end of exceptions"
+
+
+def names(path):
+    text = pathlib.Path(path).read_text()
+    return [line.replace("\\", "") for line in text.splitlines() if line.strip()]
+
+
+def quoted(items):
+    return "".join(f'  "{item}",\n' for item in items)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--reports", required=True)
+    parser.add_argument("--config", required=True)
+    args = parser.parse_args()
+    reports = pathlib.Path(args.reports)
+    removed = names(reports / "removed.txt")
+    flops = names(reports / "new_flops.txt")
+    clock_cells = names(reports / "clock_cells.txt")
+    moved = names(reports / "moved.txt")
+    if moved:
+        sys.exit(f"frozen_except: {len(moved)} start cells moved, such as {moved[0]}; no exception is written for them")
+    if not flops or not clock_cells:
+        sys.exit("frozen_except: the ECO stage lists no new flop or no new clock cell")
+    logic = [name for name in removed if not re.match(r"(FILLER|DECAP|TAP)", name)]
+    fill = [name for name in removed if name not in logic]
+    block = (
+        f"{BEGIN}\n"
+        "except = [\n"
+        f"  # {len(logic)} cells of the changed registers' old cones that the patch leaves without a load\n"
+        + quoted(logic)
+        + f"  # {len(fill)} fill and decap cells where new cells stand\n"
+        + quoted(fill)
+        + f"  # {len(flops)} new flops on the clk tree\n"
+        + quoted(flops)
+        + f"  # the counters' clock gate and the {len(clock_cells) - 1} buffers under it\n"
+        + quoted(clock_cells)
+        + "]\n"
+        f"{END}\n"
+    )
+    config = pathlib.Path(args.config)
+    text = config.read_text()
+    pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END) + r"\n", re.S)
+    if not pattern.search(text):
+        sys.exit(f"frozen_except: {config} has no block between '{BEGIN}' and '{END}'")
+    config.write_text(pattern.sub(lambda match: block, text))
+    print(f"frozen_except: {len(logic)} logic cells, {len(fill)} fill cells, {len(flops)} flops, "
+          f"{len(clock_cells)} clock cells written to {config}")
+
+
+if __name__ == "__main__":
+    main()
