@@ -99,9 +99,9 @@ check-scan-shift: $(CHECK_OWN_MODELS)
 
 # four states from power-up: no control output unknown once the resets have acted, on the RTL and
 # on the final netlists
-check-reset-x: $(CHECK_OWN_MODELS)
+check-reset-x: $(CHECK_OWN_MODELS) $(CHECK_RTL_READY)
 	@mkdir -p $(CHECKS)/reset
-	@printf '%s\n' $(RTL_FILES) tb/models/fakeram_256x64.sv scripts/scan_icg.sv $(CHECK_OWN_MODELS) scripts/reset_x_tb.sv > $(CHECKS)/reset/rtl.f
+	@printf '%s\n' $(CHECK_RTL_FILES) tb/models/fakeram_256x64.sv scripts/scan_icg.sv $(CHECK_OWN_MODELS) scripts/reset_x_tb.sv > $(CHECKS)/reset/rtl.f
 	@printf '%s\n' $(CHECK_GATE_FILES) scripts/reset_x_tb.sv > $(CHECKS)/reset/gates.f
 	@status=0; for design in rtl gates; do \
 	  poppy sim -f $(CHECKS)/reset/$$design.f --top reset_x_tb --seed 1 > $(CHECKS)/reset/$$design.log 2>&1 || status=1; \

@@ -19,6 +19,16 @@ HANDOFF_FLOW_CORNER_FF = BC
 # the final DEF and the partition's abstract are targets whose stamps would redo synthesis and
 # layout wherever an input has changed since.
 HANDOFF_ABSTRACT ?= $(abspath $(BUILD)/mme_part/abstract)
+# the top's views come from the ECO'd top and its sign-off run
+HANDOFF_DEF_mme_top ?= $(abspath $(BUILD)/$(TOP_RUN)/final/mme_top.def)
+HANDOFF_GDS_mme_top ?= $(abspath $(BUILD)/$(TOP_RUN)/final/mme_top.gds)
+HANDOFF_NETLIST_mme_top ?= $(abspath $(if $(filter mme_top_eco,$(TOP_RUN)),$(BUILD)/mme_top_eco/final/mme_top.v,\
+  $(BUILD)/mme_top/orfs/results/asap7/mme_top/base/6_final.v))
+HANDOFF_SIGNOFF_mme_top ?= $(abspath $(BUILD)/signoff/$(TOP_RUN))
+HANDOFF_STAMP_mme_part = $(BUILD)/mme_part/stamps/final.sha
+HANDOFF_STAMP_mme_top = $(if $(filter mme_top_eco,$(TOP_RUN)),$(ECO_STAMPS)/eco.sha,$(BUILD)/mme_top/stamps/final.sha)
+HANDOFF_FOLDER_mme_part = mme_part
+HANDOFF_FOLDER_mme_top = $(TOP_RUN)
 $(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_DEF_$(level) ?= $(abspath $(BUILD)/$(level)/final/$(level).def)))
 $(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_GDS_$(level) ?= $(abspath $(BUILD)/$(level)/final/$(level).gds)))
 $(foreach level,$(HANDOFF_LEVELS),$(eval HANDOFF_NETLIST_$(level) ?= \
@@ -56,13 +66,15 @@ handoff_recorded_mme_top = build/mme_part/abstract/mme_part.lef=$(HANDOFF_ABSTRA
 define handoff_inputs
 status=0; for level in $(HANDOFF_LEVELS); do \
 	  case $$level in \
-	    mme_part) layout=$(HANDOFF_DEF_mme_part) gds=$(HANDOFF_GDS_mme_part) netlist=$(HANDOFF_NETLIST_mme_part) signoff=$(HANDOFF_SIGNOFF_mme_part) extra= ;; \
-	    mme_top) layout=$(HANDOFF_DEF_mme_top) gds=$(HANDOFF_GDS_mme_top) netlist=$(HANDOFF_NETLIST_mme_top) signoff=$(HANDOFF_SIGNOFF_mme_top) extra='$(handoff_recorded_mme_top)' ;; \
+	    mme_part) layout=$(HANDOFF_DEF_mme_part) gds=$(HANDOFF_GDS_mme_part) netlist=$(HANDOFF_NETLIST_mme_part) signoff=$(HANDOFF_SIGNOFF_mme_part) \
+	      stamp=$(HANDOFF_STAMP_mme_part) folder=$(HANDOFF_FOLDER_mme_part) extra= ;; \
+	    mme_top) layout=$(HANDOFF_DEF_mme_top) gds=$(HANDOFF_GDS_mme_top) netlist=$(HANDOFF_NETLIST_mme_top) signoff=$(HANDOFF_SIGNOFF_mme_top) \
+	      stamp=$(HANDOFF_STAMP_mme_top) folder=$(HANDOFF_FOLDER_mme_top) extra='$(handoff_recorded_mme_top)' ;; \
 	  esac; \
 	  python3 scripts/check_handoff_inputs.py --level $$level --def $$layout --netlist $$netlist \
 	    --spef $(foreach corner,$(HANDOFF_CORNERS),$$signoff/parasitics/$(corner).spef) --report $$signoff/report.json \
-	    --stamp $(BUILD)/$$level/stamps/final.sha \
-	    --recorded build/$$level/final/$$level.def=$$layout build/$$level/final/$$level.gds=$$gds $$extra || status=1; \
+	    --stamp $$stamp \
+	    --recorded build/$$folder/final/$$level.def=$$layout build/$$folder/final/$$level.gds=$$gds $$extra || status=1; \
 	done; exit $$status
 endef
 
