@@ -364,8 +364,18 @@ The top's sign-off times each partition by its abstract and timing models. Its s
 budgets and reference registers, the arrival at the partitions' clock pins, its power (each
 partition counted at the 39.95 mW of release_partition_3) and its drop rest on those models. The
 flat checks of the release layouts time the full netlists and parasitics of both levels instead
-(setup +3.7 ps at SS, inside ``u_part2``, and hold +9.1 ps at FF, make_signoff_3). Activity for power comes from a
-simulation without cell delays and leaves glitch power out.
+(setup +3.7 ps at SS, inside ``u_part2``, and hold +9.1 ps at FF, make_signoff_3). Activity for
+power comes from a simulation without cell delays and leaves glitch power out.
+
+The flat checks time the cluster in the router's timer, which adds a delay at a gate whose inputs
+it takes to switch together, a term that sign-off's timer does not have. Which gates get it depends
+on the instance's name as well as on timing, so the eight identical partitions read differently.
+The adder path into ``u_eval.u_satd.block_satd[13]`` reads +3.7 ps at SS in ``u_part2`` and
+``u_part4``, +15.7 to +15.9 ps in ``u_part0``, ``u_part6`` and ``u_part7`` and +25.2 ps in the
+others, where the partition's sign-off reads +25.1 ps. The partition's constraints miss nothing
+at the clock pin that moves it: with the top's edge and latency at ``clk`` the partition alone
+reads the same. The flat setup figure is therefore a pessimistic bound, and each level's sign-off
+figures are the ones that count (runs/flat_path_k1.rst).
 
 Open items
 ----------
