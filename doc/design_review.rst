@@ -476,3 +476,73 @@ names the run or check that covers it; the runs are in ``runs/``.
        it; the insertion cut comes from the folded tree and the partition's
        own tree.
      - ``doc/integration.rst`` (*Clocks*) and ``make check-clock-tree``.
+
+Release 1.2 and the COUNT register
+----------------------------------
+
+The review of release 1.2 (K) and of the plan for release 1.3 (L, *Release
+1.3: the COUNT register, as a functional ECO at the top* in the
+architecture notes). Each row names the run, test or check that covers it;
+the runs are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - K1
+     - moderate
+     - Flat timing reads +3.7 ps at SS inside ``u_part2`` where the
+       partition's own run reads +14.4 ps, and the gap was not traced.
+     - Traced stage by stage in both readings. The two figures belong to
+       different paths. On the flat check's path sign-off reads +25.1 ps,
+       and the 21.5 ps come from a push-out that the router's timer adds
+       at five gates whose inputs switch together, which sign-off's timer
+       does not have and which follows the instance's name. The clock at
+       the partition's pin costs nothing, so no constraint is added. The
+       integration notes say that the flat setup figure is a pessimistic
+       bound.
+     - ``runs/flat_path_k1.rst``; ``doc/integration.rst`` (*Estimates*).
+   * - K2
+     - moderate
+     - Release 1.2's missed power targets were not in ``signoff/pending``.
+     - A row each under a key of the project's own, with the best figure
+       and its cause.
+     - ``signoff/pending`` (``partition-power``, ``cluster-power``),
+       README.
+   * - K3
+     - moderate
+     - How far the cluster's insertion moves with the encoder's clock
+       driver was not measured.
+     - The balance check's session also times the cluster with 10-ps and
+       70-ps edges assigned at the ``clk`` pin: the mean moves by -2.8 to
+       +8.5 ps at SS, and the top's mean moves with it to within 0.1 ps.
+     - ``make clock-insertion-table``; the table in ``doc/integration.rst``
+       (*Insertion and the clock edge*).
+   * - K4
+     - minor
+     - The README's partition utilization changed from 53.1% to 56.1%
+       without saying what it counts.
+     - Both figures, each with what it counts and its run.
+     - README.
+   * - K5
+     - minor
+     - ``runs/signoff.csv``'s top power was edited by hand.
+     - Recorded figures are renewed only by ``--record`` runs.
+     - The ``--record`` runs named in the release 1.3 record.
+   * - K6
+     - open
+     - 11,460 hold buffers in the partition, two thirds on scan links
+       between clock leaves.
+     - A later layout of the partition orders the chains by leaf after the
+       tree. Not in release 1.3.
+     - README, open items.
+   * - K7
+     - open
+     - Neither level has spare cells, so no metal-only ECO is possible.
+     - Spares in a later layout of each level. Not in release 1.3.
+     - README, open items.

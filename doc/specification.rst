@@ -291,6 +291,18 @@ four-phase request/acknowledge handshakes with two-flop synchronizers. The
 memory test sequencer on ``clk`` starts the partitions' engines and gathers
 their results.
 
+``COUNT`` counts the job packets taken and the result packets sent, 16 bits
+each, so that firmware sees the jobs in the cluster without halting the
+dispatcher. The job port's input stage gives a one-cycle pulse for each last
+beat taken, and a register at the result port's output stage one for each
+last beat that ``res_ready`` takes. Both pulses run along the spine to the
+register block, where they are registered once more on the ungated clock
+before they reach the counters. Only the 32 counter flops sit behind their own
+clock gate, whose enable is a pulse, a clear or the core reset, since the
+counters reset synchronously. A clear is taken only while the cluster is idle
+and no pulse is on its way. ``COUNT`` came with release 1.3 as a functional
+ECO of the released top (*Release 1.3*).
+
 Rates
 ~~~~~
 
@@ -476,6 +488,44 @@ every other limit of the specification         met             met, SIGNOFF PASS
 The power targets are goals in the project's own sign-off configurations
 only once a layout meets them, since a goal that is missed fails the run.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 adds ``COUNT`` as a functional ECO on release 1.2's routed top.
+``rtl/`` and ``tb/`` stay as released, so that ``make`` builds release 1.2's
+layouts again, and ``eco/`` holds the RTL patch and the bench patch, which
+``make`` applies to a copy. The patched copy is synthesized with the
+project's synthesis script. A scripted stage then takes that netlist into the
+routed top: the changed registers' cones come in, cells left without a load
+go, the new cells are placed with every start cell locked, the new flops join
+a joined scan chain and the local tree of their stretch, the counters through
+their gate and four buffers under it, and the changed nets are repaired and
+routed. The partitions do not change.
+
+=============================================  ==============  ======================
+figure                                         release 1.2     target of 1.3
+=============================================  ==============  ======================
+``COUNT``                                      none            as the interface
+                                                               states, tested from the
+                                                               ports on the patched
+                                                               RTL and the ECO's final
+                                                               netlist; wrap and
+                                                               one-cycle rule by RTL
+                                                               assertions
+top ports, pins, pin order, outline            --              unchanged (``[frozen]``)
+start cells moved                              --              none, every exception
+                                                               named
+partition database                             release 1.2     unchanged, SIGNOFF PASS
+top setup at SS, hold at FF (sign-off)         +21.5, +9.1 ps  at least +5, +3 ps
+flat timing, both modes                        +3.7, +9.1 ps   at least 0
+clock balance at SS, TT and FF                 12.1 ps         at most 18.9 ps
+every other target of the specification        met             still met
+=============================================  ==============  ======================
+
+The ECO's configuration, ``signoff/mme_top_eco.toml``, includes the top's
+locked limits unchanged, holds the ``[frozen]`` table and has the ECO's own
+targets as goals.
+
 ``rst_n`` enters ``clk`` through a reset synchronizer and is registered again
 at each partition's pin, where it is a synchronous reset. ``hresetn`` is
 released on ``hclk`` by AHB-Lite and is used directly as a synchronous reset.
@@ -490,7 +540,8 @@ has 8 chains of at most 2,365 flops, each on ``clk``. The top joins a chain of
 a north partition with the same chain of the partition facing it across the
 spine and about 160 of its own ``clk`` registers, which gives 32 chains of at
 most 4,893 flops, and adds one chain for the rest of its ``clk`` registers
-(2,500) and one for its ``hclk`` registers. Clock gates are ICG
+(2,500) and one for its ``hclk`` registers. Release 1.3's ECO puts its 35
+new flops on joined chains, which keeps every chain under 5,000 flops. Clock gates are ICG
 cells behind a wrapper module with their test enable on ``scan_en``.
 
 No top input reaches a clock gate's enable through logic alone, because a

@@ -73,4 +73,4 @@ eco-final: $(ECO_FINAL)/mme_top.def
 # the frozen table's exceptions, from the ECO stage's lists, into the ECO's sign-off configuration
 .PHONY: eco-frozen
 eco-frozen: $(ECO_RESULTS)/5_route.odb
-	python3 eco/frozen_except.py --reports $(ECO_REPORTS) --config signoff/mme_top_eco.toml
+	python3 eco/frozen_except.py --reports $(ECO_REPORTS) --renames $(ECO)/renames.tsv --config signoff/mme_top_eco.toml

@@ -22,25 +22,34 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--renames", required=True)
     args = parser.parse_args()
     reports = pathlib.Path(args.reports)
     removed = names(reports / "removed.txt")
     flops = names(reports / "new_flops.txt")
     clock_cells = names(reports / "clock_cells.txt")
     moved = names(reports / "moved.txt")
+    renamed = []
+    renames = pathlib.Path(args.renames)
+    for line in renames.read_text().splitlines():
+        if line.strip():
+            renamed += [tuple(line.replace("\\", "").split("\t"))]
+
     if moved:
         sys.exit(f"frozen_except: {len(moved)} start cells moved, such as {moved[0]}; no exception is written for them")
     if not flops or not clock_cells:
         sys.exit("frozen_except: the ECO stage lists no new flop or no new clock cell")
+    # sign-off's placement item leaves fill and decap cells out, and a name that matches no change
+    # fails, so they are not listed
     logic = [name for name in removed if not re.match(r"(FILLER|DECAP|TAP)", name)]
-    fill = [name for name in removed if name not in logic]
     block = (
         f"{BEGIN}\n"
         "except = [\n"
         f"  # {len(logic)} cells of the changed registers' old cones that the patch leaves without a load\n"
         + quoted(logic)
-        + f"  # {len(fill)} fill and decap cells where new cells stand\n"
-        + quoted(fill)
+        + (f"  # {len(renamed)} flops that synthesis of the patched copy named after another flop kind, in place\n"
+           "  # and on their own clock leaf, under their routed and their synthesized name\n"
+           + quoted([name for pair in renamed for name in reversed(pair)]) if renamed else "")
         + f"  # {len(flops)} new flops on the clk tree\n"
         + quoted(flops)
         + f"  # the counters' clock gate and the {len(clock_cells) - 1} buffers under it\n"
@@ -54,7 +63,7 @@ def main():
     if not pattern.search(text):
         sys.exit(f"frozen_except: {config} has no block between '{BEGIN}' and '{END}'")
     config.write_text(pattern.sub(lambda match: block, text))
-    print(f"frozen_except: {len(logic)} logic cells, {len(fill)} fill cells, {len(flops)} flops, "
+    print(f"frozen_except: {len(logic)} logic cells, {len(flops)} flops, "
           f"{len(clock_cells)} clock cells written to {config}")
 
 

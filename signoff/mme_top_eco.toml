@@ -46,282 +46,10 @@ except = [
   "_16998_",
   "_22736_",
   "_22738_",
-  # 275 fill and decap cells where new cells stand
-  "FILLER_18_10057",
-  "FILLER_21_9763",
-  "FILLER_30_2166",
-  "FILLER_31_1528",
-  "FILLER_41_1539",
-  "FILLER_41_1914",
-  "FILLER_48_1672",
-  "FILLER_51_1375",
-  "FILLER_52_1814",
-  "FILLER_53_13422",
-  "FILLER_59_2547",
-  "FILLER_60_1645",
-  "FILLER_66_13158",
-  "FILLER_67_9669",
-  "FILLER_67_13136",
-  "FILLER_67_13143",
-  "FILLER_67_13161",
-  "FILLER_72_13145",
-  "FILLER_72_13164",
-  "FILLER_73_13136",
-  "FILLER_73_13142",
-  "FILLER_74_9663",
-  "FILLER_74_13164",
-  "FILLER_74_13178",
-  "FILLER_75_13128",
-  "FILLER_76_13128",
-  "FILLER_76_13132",
-  "FILLER_76_13163",
-  "FILLER_77_13165",
-  "FILLER_78_13129",
-  "FILLER_79_13136",
-  "FILLER_79_13147",
-  "FILLER_79_13149",
-  "FILLER_80_13131",
-  "FILLER_80_13160",
-  "FILLER_82_13134",
-  "FILLER_82_13152",
-  "FILLER_82_13174",
-  "FILLER_84_10828",
-  "FILLER_84_10830",
-  "FILLER_84_13168",
-  "FILLER_85_13166",
-  "FILLER_87_13156",
-  "FILLER_89_13147",
-  "FILLER_89_13149",
-  "FILLER_98_2418",
-  "FILLER_98_2472",
-  "FILLER_100_8897",
-  "FILLER_103_9227",
-  "FILLER_104_8740",
-  "FILLER_104_9915",
-  "FILLER_105_9010",
-  "FILLER_105_9264",
-  "FILLER_106_2447",
-  "FILLER_109_2386",
-  "FILLER_109_8934",
-  "FILLER_110_1800",
-  "FILLER_110_2649",
-  "FILLER_111_2463",
-  "FILLER_111_9121",
-  "FILLER_112_9035",
-  "FILLER_112_9049",
-  "FILLER_112_9192",
-  "FILLER_112_9567",
-  "FILLER_114_9257",
-  "FILLER_114_9704",
-  "FILLER_115_3741",
-  "FILLER_115_9237",
-  "FILLER_115_9239",
-  "FILLER_115_9284",
-  "FILLER_115_9290",
-  "FILLER_116_1654",
-  "FILLER_116_10099",
-  "FILLER_117_9650",
-  "FILLER_118_1781",
-  "FILLER_119_1696",
-  "FILLER_120_8906",
-  "FILLER_121_8997",
-  "FILLER_121_9285",
-  "FILLER_122_2739",
-  "FILLER_124_1791",
-  "FILLER_125_9104",
-  "FILLER_126_9090",
-  "FILLER_126_9112",
-  "FILLER_126_9266",
-  "FILLER_127_1758",
-  "FILLER_127_2618",
-  "FILLER_127_8873",
-  "FILLER_129_2647",
-  "FILLER_129_9575",
-  "FILLER_129_9577",
-  "FILLER_129_10805",
-  "FILLER_130_9332",
-  "FILLER_131_2615",
-  "FILLER_131_9360",
-  "FILLER_132_9573",
-  "FILLER_132_9763",
-  "FILLER_133_2888",
-  "FILLER_134_10031",
-  "FILLER_134_10258",
-  "FILLER_135_11013",
-  "FILLER_136_9790",
-  "FILLER_136_10032",
-  "FILLER_136_10054",
-  "FILLER_136_10473",
-  "FILLER_136_10915",
-  "FILLER_137_2334",
-  "FILLER_137_8779",
-  "FILLER_137_9309",
-  "FILLER_137_9805",
-  "FILLER_137_10030",
-  "FILLER_137_10036",
-  "FILLER_139_2892",
-  "FILLER_139_10031",
-  "FILLER_139_10053",
-  "FILLER_139_10544",
-  "FILLER_140_2609",
-  "FILLER_142_10043",
-  "FILLER_143_10016",
-  "FILLER_143_10038",
-  "FILLER_145_10254",
-  "FILLER_145_10292",
-  "FILLER_147_10283",
-  "FILLER_147_10296",
-  "FILLER_147_11010",
-  "FILLER_147_11662",
-  "FILLER_148_10293",
-  "FILLER_149_9286",
-  "FILLER_149_10264",
-  "FILLER_149_10286",
-  "FILLER_149_10486",
-  "FILLER_150_2805",
-  "FILLER_151_2774",
-  "FILLER_151_9497",
-  "FILLER_151_10421",
-  "FILLER_152_2498",
-  "FILLER_152_10665",
-  "FILLER_153_10258",
-  "FILLER_153_10363",
-  "FILLER_153_10647",
-  "FILLER_153_10669",
-  "FILLER_154_1828",
-  "FILLER_154_9620",
-  "FILLER_155_9482",
-  "FILLER_155_10990",
-  "FILLER_155_11012",
-  "FILLER_155_11034",
-  "FILLER_156_10793",
-  "FILLER_156_10807",
-  "FILLER_156_10836",
-  "FILLER_156_10858",
-  "FILLER_156_10880",
-  "FILLER_156_10968",
-  "FILLER_157_10833",
-  "FILLER_157_10859",
-  "FILLER_157_10881",
-  "FILLER_157_10947",
-  "FILLER_157_10969",
-  "FILLER_157_10991",
-  "FILLER_158_10806",
-  "FILLER_158_10808",
-  "FILLER_158_10814",
-  "FILLER_158_10844",
-  "FILLER_158_10866",
-  "FILLER_158_10888",
-  "FILLER_158_10954",
-  "FILLER_158_10976",
-  "FILLER_158_10998",
-  "FILLER_159_10822",
-  "FILLER_159_10858",
-  "FILLER_159_10880",
-  "FILLER_159_10902",
-  "FILLER_159_10924",
-  "FILLER_159_10946",
-  "FILLER_159_10968",
-  "FILLER_159_10990",
-  "FILLER_159_11012",
-  "FILLER_160_10831",
-  "FILLER_160_10853",
-  "FILLER_160_10875",
-  "FILLER_160_10897",
-  "FILLER_160_10919",
-  "FILLER_160_10941",
-  "FILLER_160_10963",
-  "FILLER_160_10985",
-  "FILLER_160_11007",
-  "FILLER_161_10941",
-  "FILLER_161_10963",
-  "FILLER_161_10985",
-  "FILLER_161_11029",
-  "FILLER_161_11266",
-  "FILLER_162_10964",
-  "FILLER_162_10986",
-  "FILLER_162_11008",
-  "FILLER_162_11030",
-  "FILLER_162_11140",
-  "FILLER_162_11162",
-  "FILLER_162_11272",
-  "FILLER_163_2032",
-  "FILLER_163_10956",
-  "FILLER_163_10978",
-  "FILLER_163_11134",
-  "FILLER_163_11204",
-  "FILLER_163_11226",
-  "FILLER_163_11248",
-  "FILLER_163_11270",
-  "FILLER_163_11622",
-  "FILLER_164_11237",
-  "FILLER_164_11259",
-  "FILLER_164_11618",
-  "FILLER_165_11244",
-  "FILLER_166_9968",
-  "FILLER_168_10548",
-  "FILLER_168_11596",
-  "FILLER_169_11596",
-  "FILLER_169_11618",
-  "FILLER_170_11596",
-  "FILLER_170_11618",
-  "FILLER_171_11581",
-  "FILLER_171_11603",
-  "FILLER_171_11625",
-  "FILLER_172_11575",
-  "FILLER_172_11597",
-  "FILLER_172_11603",
-  "FILLER_172_11611",
-  "FILLER_172_11633",
-  "FILLER_172_11655",
-  "FILLER_172_11677",
-  "FILLER_172_12691",
-  "FILLER_172_12784",
-  "FILLER_173_11573",
-  "FILLER_173_11595",
-  "FILLER_173_11617",
-  "FILLER_174_10542",
-  "FILLER_174_11047",
-  "FILLER_174_11574",
-  "FILLER_174_11596",
-  "FILLER_174_11618",
-  "FILLER_174_12894",
-  "FILLER_175_11574",
-  "FILLER_175_11596",
-  "FILLER_175_11618",
-  "FILLER_176_11574",
-  "FILLER_176_11596",
-  "FILLER_176_11618",
-  "FILLER_177_11052",
-  "FILLER_177_11561",
-  "FILLER_177_11583",
-  "FILLER_177_11605",
-  "FILLER_177_11627",
-  "FILLER_177_12497",
-  "FILLER_178_11574",
-  "FILLER_178_11596",
-  "FILLER_178_11618",
-  "FILLER_178_12696",
-  "FILLER_179_11574",
-  "FILLER_179_11596",
-  "FILLER_179_11618",
-  "FILLER_180_11377",
-  "FILLER_180_11574",
-  "FILLER_180_11596",
-  "FILLER_180_11618",
-  "FILLER_181_11596",
-  "FILLER_181_11618",
-  "FILLER_182_11596",
-  "FILLER_182_13201",
-  "FILLER_184_13620",
-  "FILLER_185_12234",
-  "FILLER_187_13146",
-  "FILLER_187_13148",
-  "FILLER_188_12234",
-  "FILLER_197_13201",
-  "FILLER_205_12652",
-  "FILLER_209_12630",
-  "FILLER_233_12623",
+  # 1 flops that synthesis of the patched copy named after another flop kind, in place
+  # and on their own clock leaf, under their routed and their synthesized name
+  "u_dispatch.in_valid$_SDFF_PP0_",
+  "u_dispatch.in_valid$_DFF_P_",
   # 35 new flops on the clk tree
   "result_counted$_SDFF_PP0_",
   "u_core_regs.job_count[0]$_DFFE_PP_",
@@ -366,7 +94,30 @@ except = [
   "u_core_regs.u_count_gate.u_icg",
 ]
 # end of exceptions
-reason = "The patch's changed registers lose the cells of their old cones that nothing else reads, and fill and decap cells give way where its new cells stand. The new flops (the 32 counters, the two pulse registers beside them and the result pulse register at the result port) join the local clk trees, the counters through their own clock gate and the four buffers under it, which keep the counters' clock slew within the limit with no tree builder."
+reason = "The patch's changed registers lose the cells of their old cones that nothing else reads. The new flops (the 32 counters, the two pulse registers beside them and the result pulse register at the result port) join the local clk trees, the counters through their own clock gate and the four buffers under it, which keep the counters' clock slew within the limit with no tree builder."
+
+# the ECO's own targets: release 1.2's margins at the top, and no start cell moved
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the ECO's size, computed and recorded
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "nets_rerouted"
 
 [[mode]]
 name = "func"

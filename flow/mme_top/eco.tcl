@@ -64,6 +64,20 @@ proc nearest_leaf {inst kind} {
 # the patched netlist
 source $::env(ECO_NETLIST_HOOK)
 
+# Flops that took their routed name for the netlist change get their synthesized name back, so
+# that the final netlist's registers are named as in the patched copy's synthesis.
+set in [open $::env(ECO_RENAMES)]
+while {[gets $in line] >= 0} {
+  lassign [split $line \t] synthesized routed
+  set inst [$block findInst $routed]
+  if {$inst eq "NULL"} { utl::error FLW 148 "Renamed flop $routed is not in the layout." }
+  $inst rename $synthesized
+  dict set start $synthesized [dict get $start $routed]
+  dict unset start $routed
+  utl::info FLW 149 "Flop $routed is named $synthesized again."
+}
+close $in
+
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $start [$inst getName]]} { lappend added $inst }

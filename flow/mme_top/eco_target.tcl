@@ -65,7 +65,8 @@ proc source_net {source} {
 
 # Synthesis names a flop after its register and the kind of flop it inferred ($_DFF_P_,
 # $_SDFF_PP0_), and the kind can change where the patch changes the logic around a register: such a
-# flop takes the routed top's name of its register.
+# flop takes the routed top's name of its register here, so that the two pair, and the ECO stage
+# gives it the synthesized name back.
 proc register_name {name} {
   regsub {\$_[A-Z0-9]+_[A-Z0-9]*_?$} $name {} base
   return $base
@@ -74,6 +75,7 @@ set routed_names [dict create]
 dict for {name flop} $flops {
   dict lappend routed_names [register_name $name] $name
 }
+set renames [open $::env(ECO_RENAMES) w]
 
 # flops to scan flops: odb swaps no masters of other pin counts, so each is rebuilt
 set added {}
@@ -87,6 +89,7 @@ foreach inst [$block getInsts] {
     set routed [dict get $routed_names $base]
     if {[llength $routed] == 1 && [$block findInst [lindex $routed 0]] eq "NULL"} {
       utl::info FLW 135 "Flop $name takes the routed name [lindex $routed 0]."
+      puts $renames "$name\t[lindex $routed 0]"
       set name [lindex $routed 0]
       incr renamed
     }
@@ -106,6 +109,7 @@ foreach inst [$block getInsts] {
   [$scan findITerm SE] connect $scan_en
   odb::dbInst_destroy $inst
 }
+close $renames
 set missing {}
 foreach name [dict keys $flops] {
   if {[$block findInst $name] eq "NULL"} { lappend missing $name }
