@@ -7,7 +7,7 @@ ECO_HOOKS = tools/eco_netlist.tcl tools/eco_route.tcl
 eco-run:
 	$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=eco_$(ECO_STEP) \
 	  ECO_START_ODB=$(abspath $(ECO_START)) ECO_SCAN=$(abspath $(ECO)/scan.tsv) \
-	  ECO_NETLIST=$(abspath $(ECO_NETLIST)) ECO_TARGET=$(abspath $(ECO)/target.v) \
+	  ECO_NETLIST=$(abspath $(ECO_NETLIST)) ECO_TARGET=$(abspath $(ECO)/target.v) ECO_RENAMES=$(abspath $(ECO)/renames.tsv) \
 	  ECO_NETLIST_HOOK=$(abspath tools/eco_netlist.tcl) ECO_ROUTE_HOOK=$(abspath tools/eco_route.tcl) \
 	  ECO_REPORT_DIR=$(abspath $(ECO_REPORTS)) ECO_ODB=$(abspath $(ECO_RESULTS)/5_route.odb) \
 	  ECO_SDC=$(abspath $(ECO_RESULTS)/5_route.sdc) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
@@ -18,9 +18,6 @@ eco-finish:
 
 # the ECO's final netlist against the patched RTL, in functional mode, as for the placed netlists
 ECO_EQUIVALENCE = $(ECO)/eqcheck
-# the top's datapath registers have no reset, and with them fixed at power-up no relation between
-# the two netlists was found within the budget
-ECO_EQUIVALENCE_EXTRA = $(EQUIVALENCE_EXTRA_mme_top)\nunset_registers: chosen_after_reset
 ECO_EQUIVALENCE_THREADS ?= 6
 eco-equivalence: $(ECO_FINAL)/mme_top.def
 	$(MAKE) --no-print-directory eco-equivalence-run LEVEL=mme_top
@@ -36,6 +33,6 @@ eco-equivalence-run:
 	cp -r $(ECO)/synth/stages $(ECO_EQUIVALENCE)/in/stages
 	sed -e "s|@TOP@|mme_top|" -e "s|@CLOCKS@|$(EQUIVALENCE_CLOCKS_mme_top)|" -e "s|@RESETS@|$(EQUIVALENCE_RESETS_mme_top)|" \
 	  -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))|" \
-	  -e "s|@EXTRA@|$(ECO_EQUIVALENCE_EXTRA)|" -e "s|@THREADS@|$(ECO_EQUIVALENCE_THREADS)|" tools/eqcheck.job.in > $(ECO_EQUIVALENCE)/job.yaml
+	  -e "s|@EXTRA@|$(EQUIVALENCE_EXTRA_mme_top)|" -e "s|@THREADS@|$(ECO_EQUIVALENCE_THREADS)|" tools/eqcheck.job.in > $(ECO_EQUIVALENCE)/job.yaml
 	cd "$$(realpath $(ECO_EQUIVALENCE))" && eqcheck --config job.yaml
 
