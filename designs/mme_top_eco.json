@@ -79,9 +79,7 @@
       "+test=reset_clk",
       "+test=reset_hclk",
       "+test=reset_request",
-      "+test=count_clear",
-      "+test=count_core_reset",
-      "+test=count_fabric_reset",
+      "+test=count",
       "+test=bist"
     ]
   },

@@ -1,3 +1,82 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -62,6 +62,16 @@
+   outstanding, when an AHB transfer waits 1,000 ``hclk`` cycles, or after
+   120,000 cycles, about four times the longest run.
+ 
++The bench keeps its own count of the job packets taken (the beat with
++``job_last`` taken) and of the result packets taken (the beat with
++``res_last`` taken), and empties it at every ``clk`` edge with ``rst_n`` low
++and after an accepted clear of ``COUNT``. Each field of a ``COUNT`` read must
++lie, modulo 65,536, between the packets taken before the transfer's address
++phase started and those taken up to its response. With no traffic the two
++bounds are equal. Reads made while jobs run start a few beats before the end
++of a job or result packet, so that its counted beat often falls inside the
++transfer.
++
+ At the start of every run both resets are applied together, ``ID`` and
+ ``RESET_STATUS`` are read, ``CTRL`` must read 0 and ``STATUS`` must show the
+ cluster idle. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+@@ -74,7 +84,8 @@
+   noisy texture with the fill streaming and ``res_ready`` always high. It
+   prints ``FIGURE lanes`` and ``FIGURE cluster_cycles``, the cycles from the
+   first to the last result packet divided by the packets between them,
+-  rounded up. Power is taken from this run.
++  rounded up. ``COUNT`` is read eight times while the case runs and once at
++  its end. Power is taken from this run.
+ 
+ worst
+   Back-to-back worst-case jobs on partition 0 alone. It prints ``FIGURE
+@@ -139,6 +150,49 @@
+   same ``CTRL`` write without a reset must set the halt, and ``CTRL`` is
+   written back to 0.
+ 
++count
++  The three parts below in turn, with both resets applied again between
++  them and the bench's counts cleared with ``COUNT``. The sign-off command
++  runs this one, since its list of runs is full; each part can also be run
++  alone under its own name.
++
++count_clear
++  The first eight jobs of the restart case run, and a clear of ``COUNT`` with
++  a job in the cluster from its address phase to its response must get ERROR
++  and leave both fields. Writes of 0xFFFFFFFE (bit 0 clear) get OKAY and
++  change nothing, with jobs running and on the idle cluster. A clear during
++  the memory test gets ERROR, and the test counts nothing. Once ``STATUS``
++  shows the cluster idle, a clear gets OKAY and ``COUNT`` reads 0. The first
++  28 jobs of the workload case follow, the first 15 one at a time. For three
++  jobs the clear is posted while the job's last beat is held in the source,
++  which offers it 1, 5 or 9 cycles after the clear is posted. For 12 jobs the
++  result packet is held with ``res_ready`` low, and ``res_ready`` rises 1 to
++  12 cycles after an ``hclk`` falling edge, the clear being posted four
++  ``hclk`` cycles after that edge. A clear answered with OKAY must have come
++  before the job's last beat or after the result's last beat, and ``COUNT``
++  must then hold only the packets taken after it. The run fails unless the
++  clears near a result packet are both accepted and refused. The other 13 jobs
++  then run with ``COUNT`` read between packets.
++
++count_core_reset
++  The restart case runs, and ``rst_n`` falls with jobs in flight for exactly
++  three ``clk`` edges. A ``COUNT`` read posted as it falls is taken at the
++  first ``hclk`` edge after ``rst_n`` rises. It may get ERROR, while the
++  fabric side still sees the core in reset, or OKAY with both fields 0.
++  ``COUNT`` must read 0 once ``RESET_STATUS`` is clear, and the restart case
++  then runs again, counted from zero. A read during a second core reset of 16
++  cycles must get ERROR, and ``COUNT`` reads 0 after it.
++
++count_fabric_reset
++  The updates case runs while the fabric reset cuts a ``COUNT`` read after
++  its first wait cycle and late in its wait states, and then a clear with
++  jobs in flight. The ``COUNT`` read in the first cycle after each reset must
++  get OKAY and hold the counts within the read bounds, because the fabric
++  reset leaves them. The case then runs to its end with ``COUNT`` equal to
++  the bench's counts. A clear cut by a one-edge fabric reset on the idle
++  cluster may be done or not, so ``COUNT`` must then read 0 or the unchanged
++  counts.
++
+ bist
+   A start of the wrong size is refused and has no effect. Starts with one
+   update pending and with jobs running get ERROR and set ``bist_refused``,
 --- a/tb/mme_tb.sv
 +++ b/tb/mme_tb.sv
 @@ -18,6 +18,7 @@
@@ -256,7 +335,7 @@
      reg_expect(32'hFC, 32'hFFFF_FFFF, 32'h0);
      reg_write(32'h20, 32'hFFFF_FFFF);
      reg_expect(32'hABCD_EF00, 32'hFFFF_FFFF, ID_VALUE);
-@@ -1432,6 +1588,333 @@
+@@ -1432,6 +1588,348 @@
      reg_expect(REG_STATUS, STATUS_BIST_DONE | STATUS_BIST_REFUSED, STATUS_BIST_DONE | STATUS_BIST_REFUSED);
    endtask
  
@@ -587,89 +666,32 @@
 +    $display("COUNT: %0d reads checked, %0d with a packet taken during the transfer", count_reads, count_reads_moving);
 +  endtask
 +
++  // the three parts of the count run, with both resets again between them
++  task automatic count_restart();
++    power_on();
++    count_forget($realtime);
++    count_expect("after the resets between the parts");
++  endtask
++
++  task automatic run_count();
++    run_count_clear();
++    count_restart();
++    run_count_core_reset();
++    count_restart();
++    run_count_fabric_reset();
++  endtask
++
    // main
    initial begin
      power_on();
-@@ -1446,6 +1929,9 @@
+@@ -1446,6 +1944,10 @@
        "reset_clk": run_reset_clk();
        "reset_hclk": run_reset_hclk();
        "reset_request": run_reset_request();
++      "count": run_count();
 +      "count_clear": run_count_clear();
 +      "count_core_reset": run_count_core_reset();
 +      "count_fabric_reset": run_count_fabric_reset();
        "bist": run_bist();
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
---- a/tb/README.rst
-+++ b/tb/README.rst
-@@ -62,6 +62,16 @@
-   outstanding, when an AHB transfer waits 1,000 ``hclk`` cycles, or after
-   120,000 cycles, about four times the longest run.
- 
-+The bench keeps its own count of the job packets taken (the beat with
-+``job_last`` taken) and of the result packets taken (the beat with
-+``res_last`` taken), and empties it at every ``clk`` edge with ``rst_n`` low
-+and after an accepted clear of ``COUNT``. Each field of a ``COUNT`` read must
-+lie, modulo 65,536, between the packets taken before the transfer's address
-+phase started and those taken up to its response. With no traffic the two
-+bounds are equal. Reads made while jobs run start a few beats before the end
-+of a job or result packet, so that its counted beat often falls inside the
-+transfer.
-+
- At the start of every run both resets are applied together, ``ID`` and
- ``RESET_STATUS`` are read, ``CTRL`` must read 0 and ``STATUS`` must show the
- cluster idle. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
-@@ -74,7 +84,8 @@
-   noisy texture with the fill streaming and ``res_ready`` always high. It
-   prints ``FIGURE lanes`` and ``FIGURE cluster_cycles``, the cycles from the
-   first to the last result packet divided by the packets between them,
--  rounded up. Power is taken from this run.
-+  rounded up. ``COUNT`` is read eight times while the case runs and once at
-+  its end. Power is taken from this run.
- 
- worst
-   Back-to-back worst-case jobs on partition 0 alone. It prints ``FIGURE
-@@ -139,6 +150,43 @@
-   same ``CTRL`` write without a reset must set the halt, and ``CTRL`` is
-   written back to 0.
- 
-+count_clear
-+  The first eight jobs of the restart case run, and a clear of ``COUNT`` with
-+  a job in the cluster from its address phase to its response must get ERROR
-+  and leave both fields. Writes of 0xFFFFFFFE (bit 0 clear) get OKAY and
-+  change nothing, with jobs running and on the idle cluster. A clear during
-+  the memory test gets ERROR, and the test counts nothing. Once ``STATUS``
-+  shows the cluster idle, a clear gets OKAY and ``COUNT`` reads 0. The first
-+  28 jobs of the workload case follow, the first 15 one at a time. For three
-+  jobs the clear is posted while the job's last beat is held in the source,
-+  which offers it 1, 5 or 9 cycles after the clear is posted. For 12 jobs the
-+  result packet is held with ``res_ready`` low, and ``res_ready`` rises 1 to
-+  12 cycles after an ``hclk`` falling edge, the clear being posted four
-+  ``hclk`` cycles after that edge. A clear answered with OKAY must have come
-+  before the job's last beat or after the result's last beat, and ``COUNT``
-+  must then hold only the packets taken after it. The run fails unless the
-+  clears near a result packet are both accepted and refused. The other 13 jobs
-+  then run with ``COUNT`` read between packets.
-+
-+count_core_reset
-+  The restart case runs, and ``rst_n`` falls with jobs in flight for exactly
-+  three ``clk`` edges. A ``COUNT`` read posted as it falls is taken at the
-+  first ``hclk`` edge after ``rst_n`` rises. It may get ERROR, while the
-+  fabric side still sees the core in reset, or OKAY with both fields 0.
-+  ``COUNT`` must read 0 once ``RESET_STATUS`` is clear, and the restart case
-+  then runs again, counted from zero. A read during a second core reset of 16
-+  cycles must get ERROR, and ``COUNT`` reads 0 after it.
-+
-+count_fabric_reset
-+  The updates case runs while the fabric reset cuts a ``COUNT`` read after
-+  its first wait cycle and late in its wait states, and then a clear with
-+  jobs in flight. The ``COUNT`` read in the first cycle after each reset must
-+  get OKAY and hold the counts within the read bounds, because the fabric
-+  reset leaves them. The case then runs to its end with ``COUNT`` equal to
-+  the bench's counts. A clear cut by a one-edge fabric reset on the idle
-+  cluster may be done or not, so ``COUNT`` must then read 0 or the unchanged
-+  counts.
-+
- bist
-   A start of the wrong size is refused and has no effect. Starts with one
-   update pending and with jobs running get ERROR and set ``bist_refused``,
