@@ -546,3 +546,59 @@ the runs are in ``runs/``.
      - Neither level has spare cells, so no metal-only ECO is possible.
      - Spares in a later layout of each level. Not in release 1.3.
      - README, open items.
+   * - L1
+     - serious
+     - With the counters' gate opened only by a counted beat or a clear, a
+       core reset in mid-traffic leaves the old counts, and a result pulse
+       register behind the same gate misses nearly every result.
+     - The gate's enable is a pulse, a clear or the core reset. Only the 32
+       counter flops sit behind it; the result pulse register at the port and
+       the two pulse registers beside the counters take the ungated clock.
+     - The bench's ``count`` run (core reset part: ``COUNT`` reads 0 after a
+       core reset in mid-traffic; it failed on an RTL copy whose counters the
+       core reset does not clear); the four-state reset check on the ECO'd
+       netlists; sign-off's gate-level runs of the final netlist.
+   * - L2
+     - serious
+     - A bare ICGx1 under 32 clock pins breaks the slew limit, and buffers
+       under it break a frozen clock tree unless named.
+     - The ECO stage cuts the gate's flops into four groups along x, each
+       with a BUFx4f of the local trees' kind, and hangs the gate on the net
+       of the nearest existing gate. The gate, the four buffers and the new
+       flops are named under ``except`` of the ``[frozen]`` table.
+     - Sign-off's ``clocks``, ``frozen`` and ``slack`` checks on the ECO'd
+       top (hold at FF), ``runs/eco_1.rst``.
+   * - L3
+     - moderate
+     - A clear with jobs in flight would leave the difference of the fields
+       wrong for good.
+     - A clear is taken only while ``STATUS.idle`` is 1 and no pulse is on
+       its way (the result pulse at the port and both pulses beside the
+       counters); otherwise ERROR and no effect. An RTL assertion fixes that
+       no clear meets a pulse.
+     - The bench's ``count`` run (clear while busy, during the memory test,
+       next to a job's and a result's last beat, and while idle); it failed
+       on RTL copies that accept a clear while busy, during the memory test
+       or with a result beat on its way. Dropping only the job pulse term,
+       or only the registered result pulse term, cannot be seen from the
+       ports, since the clear then looks like a clear one cycle later.
+   * - L4
+     - moderate
+     - Where a read falls against a nearby counted beat moves over a few
+       ``clk`` cycles that no port shows.
+     - The interface says that the order is free as seen from the ports and
+       gives the bound. An RTL assertion fixes the one-cycle rule: a read
+       returns the fields as they stood in the cycle of its capture, without
+       a pulse of that cycle.
+     - The bench checks every read within the bound (workload and the
+       ``count`` run); the assertion fired on an RTL copy that adds the
+       pulse of the same cycle.
+   * - L5
+     - minor
+     - The wrap of a field takes 65,536 packets, beyond any bench run.
+     - An RTL assertion: without a clear or reset, each field's next value is
+       its value plus its pulse, modulo 65,536.
+     - The assertion, which fired on an RTL copy that adds 2 a pulse. The
+       mutant that holds ``job_count[10]`` at 0 survives the bench, since
+       reaching that bit takes 1,024 jobs, about 115,000 cycles; it is
+       listed as a miss in the README.

@@ -74,3 +74,13 @@ eco-final: $(ECO_FINAL)/mme_top.def
 .PHONY: eco-frozen
 eco-frozen: $(ECO_RESULTS)/5_route.odb
 	python3 eco/frozen_except.py --reports $(ECO_REPORTS) --renames $(ECO)/renames.tsv --config signoff/mme_top_eco.toml
+
+# the ECO's new cells on the routed top, committed as doc/images/mme_top_eco.png with this rule as
+# its generator
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/mme_top.def
+	PICTURE_DEF=$< PICTURE_PNG=$(ECO_REPORTS)/eco.png PICTURE_CELLS=$(ECO_REPORTS)/added.txt QT_QPA_PLATFORM=offscreen \
+	PICTURE_LEFS="$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BUILD)/mme_part/abstract/mme_part.lef" \
+	openroad -exit -no_splash flow/mme_top/eco_picture.tcl
+	mkdir -p doc/images
+	convert $(ECO_REPORTS)/eco.png -resize 900x doc/images/mme_top_eco.png

@@ -32,3 +32,21 @@ mme_top,setup_slack_ns,0.021515
 mme_top,synth_cells,15043
 mme_top,timed_endpoints,45835
 mme_top,wire_length_um,764444
+mme_top_eco,bench_cluster_cycles,112
+mme_top_eco,bench_lanes,8
+mme_top_eco,bench_region_cycles,993
+mme_top_eco,cell_area_um2,5092.11
+mme_top_eco,cluster_time,896
+mme_top_eco,core_area_um2,62204.6
+mme_top_eco,die_area_um2,336096
+mme_top_eco,excepted_endpoints,16348
+mme_top_eco,exceptions,15
+mme_top_eco,hold_slack_ns,0.009063
+mme_top_eco,max_delays_ns,10.943
+mme_top_eco,period_ns,0.943
+mme_top_eco,power_mw,328.617
+mme_top_eco,region_time,7944
+mme_top_eco,setup_slack_ns,0.020634
+mme_top_eco,synth_cells,15247
+mme_top_eco,timed_endpoints,46013
+mme_top_eco,wire_length_um,780389
