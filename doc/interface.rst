@@ -49,7 +49,8 @@ The AHB-Lite port has ``ahb_hsel``, ``ahb_haddr`` (32), ``ahb_htrans`` (2),
 
 Scan chain 8q + k (q from 0 to 3, k from 0 to 7) passes chain k of
 ``u_part``\ q, then chain k of ``u_part``\ q+4 across the spine, then about 160
-of the top's ``clk`` registers, for at most 4,893 flops. Chain 32 holds the
+of the top's ``clk`` registers, for at most 4,927 flops (chain 26, which
+also holds the 34 counter and pulse flops of ``COUNT``). Chain 32 holds the
 other 2,500 ``clk`` registers of the top and chain 33 its 52 ``hclk``
 registers. The partition chains are 2,360 to 2,365 flops long. Chains that
 pass an odd number of inverting scan flops leave inverted. In the RTL
@@ -303,10 +304,9 @@ takes no job and sends no result, so it leaves both fields.
 
 A register command reaches the core through a synchronizer, so a read or
 clear and a counted beat near it can fall in either order as seen from the
-ports. A read
-includes every packet whose counted beat was taken before the transfer's
-address phase, and none whose counted beat was taken after the transfer's
-response.
+ports. A read includes every packet whose counted beat was taken before the
+transfer's address phase, and none whose counted beat was taken after the
+transfer's response.
 
 ``COUNT`` was added in release 1.3, as an ECO of the top's released layout.
 

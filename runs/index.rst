@@ -70,4 +70,8 @@ top_clock_4 (trial)    26ee35f+  mme_top   timing      +4.9    0      -0.7    --
 release_partition_3    dfdc8b0   mme_part  release     +14.4   0      +9.3    --        0    12,400   56.1%
 top_signoff_9          dfdc8b0   mme_top   release     +21.5   0      +9.1    --        0    5,037    --
 make_signoff_3 (flat)  dfdc8b0   both      timing      +3.7    0      +9.1    --        --   --       --
+eco_1 trial 1          385b288+  mme_top   ECO         -459    --     --      --        --   --       --
+eco_1 trial 5          a67dd15+  mme_top   ECO         +21.3   0      +10.0   --        --   --       --
+eco_1 trial 7          c73b99f+  mme_top   ECO         -10.0   -10.0  +10.0   --        --   --       --
+so_eco2                2efee0e   mme_top   ECO         +20.6   0      +9.1    --        --   5,092    --
 =====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
