@@ -71,6 +71,11 @@ PARTITION_VIEWS = $(BUILD)/mme_part/abstract/mme_part.lef $(BUILD)/mme_part/abst
   $(BUILD)/mme_part/abstract/mme_part_insertion_WC.tcl $(BUILD)/mme_part/abstract/mme_part_insertion_BC.tcl
 endif
 
+# the top that the project's own checks and the hand-off views read: the ECO'd top of release 1.3
+TOP_RUN ?= mme_top_eco
+
+include eco/eco.mk
+
 .PHONY: bumps $(STAGES) ci-flow partition-views FORCE $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 FORCE:
 
@@ -256,10 +261,6 @@ ci-early-mme_top: $(SRAM_VIEW)
 	$(MAKE) LEVEL=mme_top NUM_CORES=$(CI_CORES) synth
 	flock /tmp/mme-signoff.lock signoff run signoff/mme_top.toml --early $(BUILD)/mme_top/synth/mme_top.v --out $(CI)/mme_top.early
 
-# the top that the project's own checks and the hand-off views read: the ECO'd top of release 1.3
-TOP_RUN ?= mme_top_eco
-
-include eco/eco.mk
 include tools/tools.mk
 include scripts/checks.mk
 include tools/checks_tools.mk
