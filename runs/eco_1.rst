@@ -117,8 +117,17 @@ and gate-level items failed because the bench patch was not yet in, its
 design item on the list of runs (14 of at most 12, since then one run), and
 its frozen item on fill cells listed as exceptions, which sign-off's
 placement item leaves out. Its layout items passed: routing, LVS, drop
-(0.55% VDD, 0.57% VSS), slack, clocks, electrical. Its drc item is reported
-below once it ends.
+(0.55% VDD, 0.57% VSS), slack, clocks, electrical, levels, and drc::
+
+    PASS  drc          3 of 3 items passed, 11618 s
+            note: the deck ran on 688 of the die's 3440 windows; --seed draws others
+            note: 1079605 markers lie in 13 rules that stock blocks break too, and are not judged
+    SIGNOFF FAIL mme_top_eco (not signed off): 24 passed; failed: design, bench, coverage, mutants,
+      gatesim, frozen, record; not applicable: antenna, rebuilt, faults
+
+Its record item failed because ``runs/signoff.csv`` had no row for the
+ECO'd top yet, which so_eco2's ``--record`` then wrote. Whether the drawn
+windows cover the ECO's new cells was not checked.
 
 ========================  ============  ==============
 figure                    release 1.2   ECO'd top
@@ -170,9 +179,9 @@ balance still meets its limit, with 1.5 ps to spare at FF.
 Not run or open
 ---------------
 
-- No clean ``make signoff`` of release 1.3, so neither level has a SIGNOFF
-  PASS with the ECO'd top yet; so_eco2 left out drc, which so_eco1 ran on the
-  same geometry.
+- No clean ``make signoff`` of release 1.3, so the ECO'd top has no SIGNOFF
+  PASS yet; so_eco2 left out drc, which passed in so_eco1 on the same
+  geometry.
 - The mutant that holds ``job_count[10]`` at 0 survives: reaching that bit
   takes 1,024 jobs, about 115,000 cycles, beyond the bench's watchdog.
 - Dropping only the job pulse term, or only the registered result pulse
