@@ -84,3 +84,10 @@ eco-picture: $(ECO_FINAL)/mme_top.def
 	openroad -exit -no_splash flow/mme_top/eco_picture.tcl
 	mkdir -p doc/images
 	convert $(ECO_REPORTS)/eco.png -resize 900x doc/images/mme_top_eco.png
+
+# how many of the ECO's new cells (fill and decap left out) lie in the windows that the ECO'd top's
+# sign-off drc check drew; reads that run's drc folder
+.PHONY: eco-drc-windows
+eco-drc-windows: | $(ECO_FINAL)/mme_top.def
+	$(or $(PYTHON_EXE),python3) scripts/drc_window_cover.py $(BUILD)/signoff/mme_top_eco/drc $(ECO_FINAL)/mme_top.def \
+	  $(ECO_REPORTS)/added.txt
