@@ -86,8 +86,10 @@ eco-picture: $(ECO_FINAL)/mme_top.def
 	convert $(ECO_REPORTS)/eco.png -resize 900x doc/images/mme_top_eco.png
 
 # how many of the ECO's new cells (fill and decap left out) lie in the windows that the ECO'd top's
-# sign-off drc check drew; reads that run's drc folder
+# sign-off drc check drew; reads that run's drc folder, the final DEF and the list of added cells.
+# It names no prerequisite, since even an order-only one makes make bring the layout up to date,
+# which rebuilds every stage when the build was made from another checkout.
 .PHONY: eco-drc-windows
-eco-drc-windows: | $(ECO_FINAL)/mme_top.def
+eco-drc-windows:
 	$(or $(PYTHON_EXE),python3) scripts/drc_window_cover.py $(BUILD)/signoff/mme_top_eco/drc $(ECO_FINAL)/mme_top.def \
 	  $(ECO_REPORTS)/added.txt
