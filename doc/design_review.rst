@@ -520,7 +520,9 @@ the runs are in ``runs/``.
        driver was not measured.
      - The balance check's session also times the cluster with 10-ps and
        70-ps edges assigned at the ``clk`` pin: the mean moves by -2.8 to
-       +8.5 ps at SS, and the top's mean moves with it to within 0.1 ps.
+       +8.5 ps at SS, and the top's mean moves with it to within 0.1 ps,
+       on release 1.2's layouts and again on release 1.3's
+       (make_signoff_4).
      - ``make clock-insertion-table``; the table in ``doc/integration.rst``
        (*Insertion and the clock edge*).
    * - K4
@@ -533,7 +535,9 @@ the runs are in ``runs/``.
      - minor
      - ``runs/signoff.csv``'s top power was edited by hand.
      - Recorded figures are renewed only by ``--record`` runs.
-     - The ``--record`` runs named in the release 1.3 record.
+     - so_eco2 wrote the ECO'd top's rows with ``--record``
+       (``runs/eco_1.rst``), and the record item of release_eco_1 compared
+       them with the release run's figures.
    * - K6
      - open
      - 11,460 hold buffers in the partition, two thirds on scan links
@@ -567,7 +571,8 @@ the runs are in ``runs/``.
        of the nearest existing gate. The gate, the four buffers and the new
        flops are named under ``except`` of the ``[frozen]`` table.
      - Sign-off's ``clocks``, ``frozen`` and ``slack`` checks on the ECO'd
-       top (hold at FF), ``runs/eco_1.rst``.
+       top (hold at FF), ``runs/eco_1.rst``; the release run release_eco_1
+       (``runs/make_signoff_4.rst``).
    * - L3
      - moderate
      - A clear with jobs in flight would leave the difference of the fields

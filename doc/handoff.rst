@@ -30,6 +30,13 @@ file                       content and source
 ``LEVEL_MODE_CORNER.sdc``  Constraints of one mode, resolved at one corner.
 =========================  ===================================================================
 
+Since release 1.3 the top's views come from the ECO'd top: its final layout and netlist in
+``build/mme_top_eco/final`` and its sign-off run of ``signoff/mme_top_eco.toml`` (``TOP_RUN =
+mme_top_eco``, the default; *Chumphon-MME specification*, *Release 1.3*). The netlist therefore
+holds ``COUNT``, and the top's models and SDC carry the ECO's timing. The partition's views are
+those of release 1.2, whose layout the release does not change. ``TOP_RUN=mme_top`` writes release
+1.2's top instead, from a sign-off run of that layout.
+
 ``manifest.sha256`` holds the sums of these files, and ``inputs.sha256`` those of the layouts,
 netlists and sign-off reports that they come from.
 

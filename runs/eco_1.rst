@@ -82,10 +82,10 @@ Trial 3's change to the RTL patch moved the pulse out of the incrementer:
 ungated clock, and the counters add one when their pulse is high. The
 clear also waits for these two registers.
 
-Trial 6 exists because eqcheck could not relate the final netlist of trial 5
-to the patched RTL (INCONCLUSIVE after 1,400 s). Trial 5 kept the routed
+Trial 6 exists because the equivalence checker could not relate the final netlist of trial 5
+to the patched RTL (no decision after 1,400 s). Trial 5 kept the routed
 name of the one flop whose kind synthesis named differently. With the
-synthesized name back, eqcheck proved the final netlist equal to the
+synthesized name back, the equivalence checker proved the final netlist equal to the
 patched RTL in about two minutes (``make eco-equivalence``), as it does for
 release 1.2's final and placed top netlists.
 
@@ -127,7 +127,8 @@ placement item leaves out. Its layout items passed: routing, LVS, drop
 
 Its record item failed because ``runs/signoff.csv`` had no row for the
 ECO'd top yet, which so_eco2's ``--record`` then wrote. Whether the drawn
-windows cover the ECO's new cells was not checked.
+windows cover the ECO's new cells was not checked in so_eco1; ``make
+eco-drc-windows`` counts them for the release run (``runs/make_signoff_4.rst``).
 
 ========================  ============  ==============
 figure                    release 1.2   ECO'd top
@@ -162,8 +163,9 @@ clock balance, SS/TT/FF     levels -14.4 to +12.5, -7.8 to +16.0 and -4.4 to +17
 drop per instance, 1.25 x   VDD 1.49 to 1.52%, VSS 1.48 to 1.50%, top cells 0.64% /
                             0.71%, limit 3%; calibration +0.0% / +0.1%
 memory test, gate level     64 of 64 banks; the fault sweep names 64 of 64
-hand-off views              48 figures equal to sign-off within 0.1 ps
-equivalence (own)           EQUIVALENT, final netlist against the patched RTL
+hand-off views              48 of 48 items; 24 slack figures equal to sign-off within
+                            0.1 ps
+equivalence (own)           proved equal, final netlist against the patched RTL
 ==========================  ==========================================================
 
 The clock balance lost 5.3 ps at FF. The trunk's and branches' wires are
@@ -179,9 +181,10 @@ balance still meets its limit, with 1.5 ps to spare at FF.
 Not run or open
 ---------------
 
-- No clean ``make signoff`` of release 1.3, so the ECO'd top has no SIGNOFF
-  PASS yet; so_eco2 left out drc, which passed in so_eco1 on the same
-  geometry.
+- so_eco2 left out drc, which passed in so_eco1 on the same geometry. The
+  clean ``make signoff`` of release 1.3 (``runs/make_signoff_4.rst``)
+  rebuilt a final DEF identical to so_eco2's and ran the whole sign-off
+  command on it (release_eco_1).
 - The mutant that holds ``job_count[10]`` at 0 survives: reaching that bit
   takes 1,024 jobs, about 115,000 cycles, beyond the bench's watchdog.
 - Dropping only the job pulse term, or only the registered result pulse

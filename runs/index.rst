@@ -74,4 +74,7 @@ eco_1 trial 1          385b288+  mme_top   ECO         -459    --     --      --
 eco_1 trial 5          a67dd15+  mme_top   ECO         +21.3   0      +10.0   --        --   --       --
 eco_1 trial 7          c73b99f+  mme_top   ECO         -10.0   -10.0  +10.0   --        --   --       --
 so_eco2                2efee0e   mme_top   ECO         +20.6   0      +9.1    --        --   5,092    --
+release_partition_4    0990763   mme_part  release     +14.4   0      +9.3    --        0    12,400   56.1%
+release_eco_1          0990763   mme_top   release     +20.6   0      +9.1    --        0    5,092    --
+make_signoff_4 (flat)  0990763   both      timing      +3.7    0      +9.1    --        --   --       --
 =====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
