@@ -65,11 +65,12 @@ The registers next to the ports lie within 33.6 ps of the ``clk`` mean at SS, 27
 24.7 ps at FF (745 registers, limit 47.15 ps), and within 7.7 ps of the ``hclk`` mean (41
 registers) (make_signoff_4).
 
-``clk`` and ``hclk`` are asynchronous and need no phase or frequency relation. Values cross between
-them through four-phase request and acknowledge handshakes with two-flop synchronizers. The
-constraints bound each crossing to one ``clk`` period without a hold check. In shift mode both
-clocks run at 10 ns and stay asynchronous, no scan chain mixes them, and a capture cycle pulses
-only one of them (see *Scan and test*).
+``clk`` and ``hclk`` are asynchronous and need no phase relation. In functional operation
+``hclk``'s period must be at least twice ``clk``'s. Values cross between them through four-phase
+request and acknowledge handshakes with two-flop synchronizers. The constraints bound each crossing
+to one ``clk`` period without a hold check. In shift mode both clocks run at 10 ns and stay
+asynchronous, no scan chain mixes them, and a capture cycle pulses only one of them (see *Scan and
+test*).
 
 Insertion and the clock edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,23 +182,25 @@ reset        clock              behaviour
 ``rst_n``    clk, asynchronous  Asserted at any time. A two-flop synchronizer resets the core
                                 logic from the third rising edge of ``clk`` with ``rst_n``
                                 low, and each partition registers it again at its pin.
-``hresetn``  hclk               Released on ``hclk`` as AHB-Lite requires, and used directly
-                                as a synchronous reset of the AHB slave.
+``hresetn``  hclk               Asserted at any time and released on ``hclk`` as AHB-Lite
+                                requires. The AHB slave uses it directly as a synchronous
+                                reset.
 ===========  =================  ==============================================================
 
 Both resets are active low and act only while their clock runs. ``rst_n`` must stay low for at
-least three rising edges of ``clk``, and ``hresetn`` for at least one of ``hclk``. ``rst_n`` is
-timed by a bound of one ``clk`` period from the port to the synchronizers, with no hold check,
-while ``hresetn`` carries the AHB budget of 1,000 ps.
+least three rising edges of ``clk``. ``job_ready``, ``fill_ready`` and ``res_valid`` are low at
+the third of those edges and stay low until some cycles after ``rst_n`` rises. ``hresetn`` must
+stay low for at least two rising edges of ``hclk``. ``rst_n`` is timed by a bound of one ``clk``
+period from the port to the synchronizers, with no hold check. The AHB budget of 1,000 ps on
+``hresetn`` applies to its release.
 
 The two resets may come in any order. Either alone leaves the other domain's registers unchanged,
-and each domain sees the other's reset state through a synchronizer. While the core is in reset, bit
-0 of ``RESET_STATUS`` is 1, and AHB accesses to the core's registers get an ERROR response.
-``job_ready``, ``fill_ready`` and ``res_valid`` stay low from the third edge until some cycles after
-``rst_n`` rises. After a core reset the next update of each partition must be a whole window. The
-four-state check (``make check-reset-x``) sees no control output unknown once both resets have
-acted, on the patched RTL and on the release netlists (make_signoff_4). Note that ``test_mode``
-bypasses the reset synchronizers and must be held low in functional operation.
+and each domain sees the other's reset state through a synchronizer. While the core is in reset,
+bit 0 of ``RESET_STATUS`` is 1, and AHB accesses to the core's registers get an ERROR response.
+After a core reset the next update of each partition must be a whole window. The four-state check
+(``make check-reset-x``) sees no control output unknown once both resets have acted, on the patched
+RTL and on the release netlists (make_signoff_4). Note that ``test_mode`` bypasses the reset
+synchronizers and must be held low in functional operation.
 
 Scan and test
 -------------
@@ -255,7 +258,9 @@ Each partition runs March C- over its eight ``fakeram_256x64`` banks, and the to
 engines and gathers the 64 fail bits. Software runs the test through the AHB registers:
 
 1. Wait until ``STATUS`` bit 0 (``idle``) is 1. ``CTRL`` bit 0 (``halt``) can be set first, so
-   that the dispatcher starts no new job.
+   that the dispatcher starts no new job. The source must first have sent the job of every update
+   it has sent, since ``halt`` holds only the job port and an update whose job is held keeps
+   ``idle`` at 0.
 2. Write 1 to bit 0 of ``BIST`` (0x0C). An ERROR response means the cluster was busy, and
    ``STATUS`` bit 3 (``bist_refused``) is then set.
 3. Poll ``STATUS`` until bit 2 (``bist_done``) is 1. Bit 1 (``bist_busy``) is 1 meanwhile, and
@@ -263,8 +268,9 @@ engines and gathers the 64 fail bits. Software runs the test through the AHB reg
 4. Read ``BIST_FAIL0`` (0x10) and ``BIST_FAIL1`` (0x14). Bank b of partition p fails where bit
    8p + b of the 64 is set, partitions 0 to 3 in ``BIST_FAIL0`` and 4 to 7 in ``BIST_FAIL1``.
 
-The done, refused and fail bits stay until the next start or core reset. Because the test
-overwrites the caches, the next update of each partition must be a whole window.
+The done, refused and fail bits stay until the next accepted start or core reset. A refused start
+leaves the done and fail bits unchanged. Because the test overwrites the caches, the next update of
+each partition must be a whole window.
 
 ``make check-bist-gates`` runs this sequence in the simulator on the final netlists of both levels
 and passes when all 64 banks pass. On the release netlists (make_signoff_4) the

@@ -17,7 +17,8 @@ port               dir    width  function
 ``clk``            in     1      core clock, 943 ps
 ``rst_n``          in     1      core reset, active low, asynchronous assert
 ``hclk``           in     1      fabric clock, 2.5 ns
-``hresetn``        in     1      fabric reset, active low, released on ``hclk``
+``hresetn``        in     1      fabric reset, active low, asynchronous
+                                 assert, released on ``hclk``
 ``job_valid``      in     1      job beat valid
 ``job_last``       in     1      last beat of a job packet
 ``job_data``       in     128    job beat
@@ -107,17 +108,19 @@ bits      field                 meaning
 68:67     ``ref_l1``            list 1 reference index
 69        ``pred_l0``           list 0 used
 70        ``pred_l1``           list 1 used
-78:71     ``col_delta_l0``      collocated records only: POC(collocated
-                                picture) - POC(reference of its list 0 motion)
-86:79     ``col_delta_l1``      the same for its list 1 motion
+78:71     ``col_delta_l0``      POC(collocated picture) - POC(reference of its
+                                list 0 motion), ignored in spatial records
+86:79     ``col_delta_l1``      the same for its list 1 motion, ignored in
+                                spatial records
 ========  ====================  ==============================================
 
 Bits 70:1 are the packed ``motion_t`` of the RTL package. A record with
 ``avail`` set uses at least one list, and list 1 only in a B slice. A spatial
-record's reference indices are below the active count of their list. Fields
-that a rule here says are ignored may hold any value. The source
-clears ``avail`` of a neighbor that is outside the picture, not yet coded,
-intra coded or in another slice or tile.
+record's reference indices are below the active count of their list. The
+other fields of a record with ``avail`` clear are ignored. Fields that a rule
+here says are ignored may hold any value. The source clears ``avail`` of a
+neighbor that is outside the picture, not yet coded, intra coded or in
+another slice or tile.
 
 Spatial records, in beat order. The positions are luma samples relative to
 the region origin (x0, y0), and CU 1 to 4 are the 8x8 CUs at offsets (0,0),
@@ -156,12 +159,13 @@ Row 2 * ``fill_row`` is in bits 127:0 and the odd row in bits 255:128, with
 pixel i of a row at bits 8i+7:8i of its half.
 
 A window update is a run of beats for one partition, ending with
-``fill_last``. The beats of one update are contiguous on the port. Every job
-consumes exactly one update, and the updates arrive in the order of the jobs
-across all partitions: the n-th update on the fill port belongs to the n-th
-job on the job port. After its update the cache must hold the job's window,
-112x64 pixels from (x0 - 48, y0 - 24) to (x0 + 63, y0 + 39), for every list
-that the job evaluates. An update is one of:
+``fill_last``. The beats of one update are contiguous on the port, with no
+other update's beat between them. The source may pause between the beats of a
+job packet or an update. Every job consumes exactly one update, and the
+updates arrive in the order of the jobs across all partitions: the n-th update
+on the fill port belongs to the n-th job on the job port. After its update the
+cache must hold the job's window, 112x64 pixels from (x0 - 48, y0 - 24) to
+(x0 + 63, y0 + 39), for every list that the job evaluates. An update is one of:
 
 - a strip, when the partition's previous job was the region to the left
   (same ``region_y``, ``region_x`` one less): column pair
@@ -224,8 +228,9 @@ second   47:32     ``mv_l1_x``
 second   63:48     ``mv_l1_y``
 =======  ========  =========================================================
 
-The fields of an unused list are zero. When no candidate of a CU was
-evaluated, the packet gives merge index 0, its motion and cost all ones.
+Bits that beat 0 and the table leave out are zero, as are the fields of an
+unused list. When no candidate of a CU was evaluated, the packet gives merge
+index 0, its motion and cost all ones.
 
 Registers
 ---------
@@ -233,7 +238,9 @@ Registers
 The AHB-Lite slave decodes ``ahb_haddr[7:2]`` and ignores the other bits.
 Only 32-bit transfers are supported. A transfer of another size completes
 with an ERROR response and has no effect. Unmapped addresses read as zero and
-ignore writes.
+ignore writes, and bits that the table below does not name read as zero. A
+write to a read-only register is answered OKAY and has no effect, and
+``BIST`` reads as zero.
 
 =======  ================  ====  ======  =====================================
 offset   name              type  domain  fields
@@ -259,8 +266,12 @@ offset   name              type  domain  fields
 
 ``idle`` is 1 when no job packet is in the dispatcher, the order FIFO and the
 collector are empty, no fill beat is in the spine, no partition has a pending
-update and no memory test runs. A partition is busy from its job start until
-its result has left it.
+update and no memory test runs. A ``STATUS`` read returns the fields as they
+stood in one ``clk`` cycle between its address phase and its response.
+``idle`` is 0 from the cycle after a job or fill beat is taken, and returns to
+1 in the cycle after the last result beat of the last job in the cluster is
+taken, unless an update waits for its job or the memory test runs. A
+partition is busy from its job start until its result has left it.
 
 A register of the ``clk`` domain is read and written through a four-phase
 request/acknowledge handshake, so the AHB transfer has wait states
@@ -276,15 +287,15 @@ Memory test
 
 Writing 1 to ``BIST`` bit 0 starts a March C- test of all 64 banks, run in
 parallel by the eight partitions' engines. The core accepts the start only
-when the cluster is ``idle``. It first holds ``job_ready`` and
-``fill_ready`` low for a cycle, then looks at ``idle``. If the cluster is
-busy the write gets an ERROR response and ``bist_refused`` is set. Once
-accepted, ``bist_busy`` is 1 and ``job_ready`` and ``fill_ready`` stay low
-until all engines report done. ``bist_done`` then rises, the fail bits are in
-``BIST_FAIL0`` and ``BIST_FAIL1``, and ports are released. ``bist_done``,
-``bist_refused`` and the fail bits stay until the next start or core reset.
-The test overwrites the caches, so every partition's next update must be a
-whole window.
+when the cluster is ``idle``. It first holds ``job_ready`` and ``fill_ready``
+low for a cycle, then looks at ``idle``. If the cluster is busy the write gets
+an ERROR response, sets ``bist_refused`` and leaves ``bist_done`` and the fail
+bits unchanged. Once accepted, ``bist_busy`` is 1 and ``job_ready`` and
+``fill_ready`` stay low until all engines report done. ``bist_done`` then
+rises, the fail bits are in ``BIST_FAIL0`` and ``BIST_FAIL1``, and ports are
+released. ``bist_done``, ``bist_refused`` and the fail bits stay until the
+next accepted start or core reset. The test overwrites the caches, so every
+partition's next update must be a whole window.
 
 Job and result counts
 ~~~~~~~~~~~~~~~~~~~~~
@@ -317,25 +328,26 @@ No port accepts a transfer while the logic behind it is in reset.
 
 A core reset (``rst_n`` low) clears the dispatcher, the order FIFO, the fill
 spine and its pending counts, the collector, the memory test sequencer,
-``CTRL``, ``STATUS`` and ``COUNT``, and every partition. Jobs in flight and partial
-packets are dropped and their results never appear. ``rst_n`` passes a
-two-flop synchronizer, so the logic is reset from the third rising edge of
+``CTRL``, ``STATUS`` and ``COUNT``, and every partition. Jobs in flight and
+partial packets are dropped and their results never appear. ``rst_n`` passes
+a two-flop synchronizer, so the logic is reset from the third rising edge of
 ``clk`` with ``rst_n`` low, and ``rst_n`` must stay low for at least three
-edges. ``job_ready``, ``fill_ready`` and ``res_valid`` are low from that third
-edge until some cycles after ``rst_n`` rises. A transfer taken at one of the
-first two edges is dropped like any other in flight. The caches keep their contents, but a whole
-window is needed for each partition's next job. AHB accesses to the core
-registers during a core reset get an ERROR response, and an access that was
-waiting for the core when the reset came is answered with ERROR.
+edges. ``job_ready``, ``fill_ready`` and ``res_valid`` are low at that third
+edge and stay low until some cycles after ``rst_n`` rises. A transfer taken
+at one of the first two edges is dropped like any other in flight. The caches
+keep their contents, but a whole window is needed for each partition's next
+job. AHB accesses to the core registers during a core reset get an ERROR
+response, and an access that was waiting for the core when the reset came is
+answered with ERROR.
 
 A fabric reset (``hresetn`` low) clears the AHB slave and the ``hclk`` side
 of the register handshake. The core keeps running, and ``CTRL`` keeps its
-value, as ``COUNT`` does. A transfer in progress is abandoned. If its request had reached the
-core, the command is done once and the core's acknowledge is withdrawn when
-it sees the request fall. After the reset, a new access to a core register
-waits until the acknowledge is low, so a command is never repeated or
-invented. AHB-Lite keeps ``ahb_hreadyout`` high during a reset, and the first
-access after it is served normally.
+value, as ``COUNT`` does. A transfer in progress is abandoned. If its request
+had reached the core, the command is done once and the core's acknowledge is
+withdrawn when it sees the request fall. After the reset, a new access to a
+core register waits until the acknowledge is low, so a command is never
+repeated or invented. ``ahb_hreadyout`` is high from the first ``hclk`` edge
+of a reset, and the first access after the reset is served normally.
 
 Either reset alone leaves the other domain's registers unchanged.
 

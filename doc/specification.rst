@@ -310,8 +310,8 @@ A region costs a partition at most 8,192 / ``LANES`` cycles, so eight
 partitions give a region every 1,024 / ``LANES`` cycles, 8.3 M regions/s at
 8 lanes and 943 ps, enough for one 8Kp60 stream (7680 x 4320 / 256 x 60 =
 7.8 M regions/s). In steady state a strip is 64 fill beats a region, half of
-the fill port's 128 cycles at 8 lanes. A job packet takes 30 beats (23%) and
-a result 11 (9%).
+the fill port's 128 cycles at 8 lanes. A job packet takes 30 cycles (23%) and
+a result 21 (16%), since a partition sends a result beat every other cycle.
 
 A whole-window update takes 448 fill beats and needs its partition idle. If
 all eight partitions started a picture row together, 3,584 beats would queue
