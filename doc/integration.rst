@@ -197,6 +197,8 @@ period from the port to the synchronizers, with no hold check. The AHB budget of
 The two resets may come in any order. Either alone leaves the other domain's registers unchanged,
 and each domain sees the other's reset state through a synchronizer. While the core is in reset,
 bit 0 of ``RESET_STATUS`` is 1, and AHB accesses to the core's registers get an ERROR response.
+A core reset short enough to end before the ``hclk`` side sees it can leave a register command
+done and answered OKAY, as *Registers* of the interface states.
 After a core reset the next update of each partition must be a whole window. The four-state check
 (``make check-reset-x``) sees no control output unknown once both resets have acted, on the patched
 RTL and on the release netlists (make_signoff_4). Note that ``test_mode`` bypasses the reset
@@ -258,9 +260,9 @@ Each partition runs March C- over its eight ``fakeram_256x64`` banks, and the to
 engines and gathers the 64 fail bits. Software runs the test through the AHB registers:
 
 1. Wait until ``STATUS`` bit 0 (``idle``) is 1. ``CTRL`` bit 0 (``halt``) can be set first, so
-   that the dispatcher starts no new job. The source must first have sent the job of every update
-   it has sent, since ``halt`` holds only the job port and an update whose job is held keeps
-   ``idle`` at 0.
+   that the job port takes no new packet while the packets already begun drain to the
+   partitions. The source must first have sent the job of every update it has sent, since
+   ``halt`` holds only the job port and an update whose job is held keeps ``idle`` at 0.
 2. Write 1 to bit 0 of ``BIST`` (0x0C). An ERROR response means the cluster was busy, and
    ``STATUS`` bit 3 (``bist_refused``) is then set.
 3. Poll ``STATUS`` until bit 2 (``bist_done``) is 1. Bit 1 (``bist_busy``) is 1 meanwhile, and

@@ -246,8 +246,10 @@ write to a read-only register is answered OKAY and has no effect, and
 offset   name              type  domain  fields
 =======  ================  ====  ======  =====================================
 0x00     ``ID``            RO    hclk    0x4D4D4501
-0x04     ``CTRL``          RW    clk     bit 0 ``halt``: the dispatcher
-                                         starts no new job packet
+0x04     ``CTRL``          RW    clk     bit 0 ``halt``: the job port
+                                         takes no first beat of a job
+                                         packet, and the packets already
+                                         begun are taken and dispatched
 0x08     ``STATUS``        RO    clk     bit 0 ``idle``, bit 1 ``bist_busy``,
                                          bit 2 ``bist_done``, bit 3
                                          ``bist_refused``, bits 15:8
@@ -278,9 +280,13 @@ request/acknowledge handshake, so the AHB transfer has wait states
 (``ahb_hreadyout`` low) until the core side answers. The request carries the
 address, the direction and the write data, and the acknowledge the read data
 and a refusal flag. A new request is raised only after request and
-acknowledge are both seen low. The response is ERROR when the core domain is
-in reset when the transfer starts or before it is answered, or when the core
-refuses the command. A write answered with ERROR has no effect.
+acknowledge are both seen low. The response is ERROR when the ``hclk`` side
+sees the core domain in reset before it raises the request, when the core
+domain is in reset while the request is raised, or when the core refuses the
+command. A write answered with ERROR has no effect. The ``hclk`` side sees the
+core reset through a two-flop synchronizer, so a short core reset that ends
+before the request rises can go unseen, and the command is then done and
+answered OKAY.
 
 Memory test
 ~~~~~~~~~~~
@@ -336,9 +342,10 @@ edges. ``job_ready``, ``fill_ready`` and ``res_valid`` are low at that third
 edge and stay low until some cycles after ``rst_n`` rises. A transfer taken
 at one of the first two edges is dropped like any other in flight. The caches
 keep their contents, but a whole window is needed for each partition's next
-job. AHB accesses to the core registers during a core reset get an ERROR
-response, and an access that was waiting for the core when the reset came is
-answered with ERROR.
+job. AHB accesses to the core registers get an ERROR response while the
+``hclk`` side sees the core in reset, and an access whose request is raised
+when the reset comes is answered with ERROR, at the latest once the core has
+left reset.
 
 A fabric reset (``hresetn`` low) clears the AHB slave and the ``hclk`` side
 of the register handshake. The core keeps running, and ``CTRL`` keeps its

@@ -50,7 +50,7 @@ def main():
         + (f"  # {len(renamed)} flops that synthesis of the patched copy named after another flop kind, in place\n"
            "  # and on their own clock leaf, under their routed and their synthesized name\n"
            + quoted([name for pair in renamed for name in reversed(pair)]) if renamed else "")
-        + f"  # {len(flops)} new flops on the clk tree\n"
+        + f"  # {len(flops)} new flops on the local clk and hclk trees\n"
         + quoted(flops)
         + f"  # the counters' clock gate and the {len(clock_cells) - 1} buffers under it\n"
         + quoted(clock_cells)

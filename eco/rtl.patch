@@ -8,7 +8,15 @@
  
    typedef enum logic [1:0] {
      IDLE,
-@@ -85,7 +86,7 @@
+@@ -51,6 +52,7 @@
+   logic        transfer_write;
+   logic        request_load;
+   logic        request_clock;
++  logic        request_held;
+ 
+   // Acknowledge and busy reset to 1, so that after a fabric reset no new
+   // request is raised before the core has dropped the previous one.
+@@ -85,7 +87,7 @@
  
    // address phase decode
    assign address_phase = ahb_hsel && ahb_hready && ((ahb_htrans == 2'b10) || (ahb_htrans == 2'b11));
@@ -17,6 +25,33 @@
    assign size_ok = (ahb_hsize == 3'b010);
  
    always_comb begin
+@@ -100,6 +102,17 @@
+     end
+   end
+ 
++  // A raised request is abandoned only on a view of the core reset taken after it rose. The core
++  // is then still in reset when the request reaches it, and its ARM state never executes it. A
++  // reset seen only from before the request rose can have ended first, and the core then answers.
++  always_ff @(posedge hclk) begin
++    if (!hresetn) begin
++      request_held <= 1'b0;
++    end else begin
++      request_held <= request;
++    end
++  end
++
+   // transfer state
+   always_ff @(posedge hclk) begin
+     if (!hresetn) begin
+@@ -147,7 +160,7 @@
+               ahb_hreadyout <= 1'b1;
+               ahb_hrdata <= transfer_write ? '0 : response_data;
+             end
+-          end else if (core_down) begin
++          end else if (core_down && request_held) begin
+             state <= ERROR;
+             request <= 1'b0;
+             ahb_hresp <= 1'b1;
 --- a/rtl/mme_core_regs.sv
 +++ b/rtl/mme_core_regs.sv
 @@ -23,6 +23,8 @@
@@ -149,7 +184,31 @@
  
    // broadcast bus
    input  logic [PARTS-1:0]    part_job_ready,
-@@ -113,6 +114,9 @@
+@@ -47,6 +48,7 @@
+ 
+   logic                   ready_q;
+   logic                   accept;
++  logic                   next_first;
+   logic                   in_clock;
+   logic                   in_valid;
+   logic                   in_last;
+@@ -100,7 +102,9 @@
+     in_data <= job_data;
+   end
+ 
+-  // ready is registered, so it also covers the beat taken in this cycle
++  // Ready is registered, so it also covers the beat taken in this cycle. Under halt the port takes
++  // no first beat of a packet, and a packet already under way comes in whole.
++  assign next_first = accept ? job_last : (in_valid ? in_last : expect_header);
+   assign buffer_bound = (BUFFER_LOG2 + 2)'(buffer_count) + (BUFFER_LOG2 + 2)'(in_valid) + (BUFFER_LOG2 + 2)'(job_ready) + 1'b1;
+ 
+   always_ff @(posedge clk) begin
+@@ -109,10 +113,13 @@
+       ready_q <= 1'b0;
+     end else begin
+       in_valid <= accept;
+-      ready_q <= (buffer_bound <= (BUFFER_LOG2 + 2)'(BUFFER_DEPTH)) && !port_hold_next;
++      ready_q <= (buffer_bound <= (BUFFER_LOG2 + 2)'(BUFFER_DEPTH)) && !port_hold_next && !(halt && next_first);
      end
    end
  
@@ -159,6 +218,30 @@
    // A packet is sent only once all its beats are in the buffer, because a
    // partition takes the beats of a packet back to back.
    mme_fifo #(
+@@ -191,12 +198,13 @@
+ 
+   // Start conditions are registered for each partition to keep the path
+   // from the header queue short. Being one cycle old is harmless, because a
+-  // packet takes 30 cycles and the next start waits for its end.
++  // packet takes 30 cycles and the next start waits for its end. Halt is not
++  // among them, so that the packets already taken drain to the partitions.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       start_allowed <= '0;
+     end else begin
+-      start_allowed <= part_open & ~window_full & {PARTS{!order_full && !halt}};
++      start_allowed <= part_open & ~window_full & {PARTS{!order_full}};
+     end
+   end
+ 
+@@ -299,4 +307,7 @@
+   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !fire || !order_full);
+   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) !forwarding || !buffer_empty);
+ 
++  // no first beat of a packet is taken under halt
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_edges != 3'd6) $past(halt && next_first) |-> !accept);
++
+ endmodule
 --- a/rtl/mme_top.sv
 +++ b/rtl/mme_top.sv
 @@ -72,6 +72,7 @@

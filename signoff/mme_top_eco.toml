@@ -14,10 +14,8 @@ start = "build/mme_top/final/mme_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # exceptions, written by make eco-frozen from the ECO stage's lists
 except = [
-  # 31 cells of the changed registers' old cones that the patch leaves without a load
+  # 27 cells of the changed registers' old cones that the patch leaves without a load
   "_16884_",
-  "_16941_",
-  "_16943_",
   "_16947_",
   "_16948_",
   "_16949_",
@@ -30,12 +28,7 @@ except = [
   "_16966_",
   "_16969_",
   "_16972_",
-  "_16975_",
-  "_16977_",
-  "_16981_",
-  "_16983_",
   "_16985_",
-  "_16989_",
   "_16991_",
   "_16992_",
   "_16993_",
@@ -46,12 +39,16 @@ except = [
   "_16998_",
   "_22736_",
   "_22738_",
+  "_22822_",
+  "hold17703",
+  "rebuffer1877",
   # 1 flops that synthesis of the patched copy named after another flop kind, in place
   # and on their own clock leaf, under their routed and their synthesized name
   "u_dispatch.in_valid$_SDFF_PP0_",
   "u_dispatch.in_valid$_DFF_P_",
-  # 35 new flops on the clk tree
+  # 36 new flops on the local clk and hclk trees
   "result_counted$_SDFF_PP0_",
+  "u_ahb_regs.request_held$_SDFF_PP0_",
   "u_core_regs.job_count[0]$_DFFE_PP_",
   "u_core_regs.job_count[1]$_DFFE_PP_",
   "u_core_regs.job_count[2]$_DFFE_PP_",
@@ -94,7 +91,7 @@ except = [
   "u_core_regs.u_count_gate.u_icg",
 ]
 # end of exceptions
-reason = "The patch's changed registers lose the cells of their old cones that nothing else reads. The new flops (the 32 counters, the two pulse registers beside them and the result pulse register at the result port) join the local clk trees, the counters through their own clock gate and the four buffers under it, which keep the counters' clock slew within the limit with no tree builder."
+reason = "The patch's changed registers lose the cells of their old cones that nothing else reads. The new flops (the 32 counters, the two pulse registers beside them, the result pulse register at the result port and the AHB slave's copy of its request from the edge before) join the local clk and hclk trees, the counters through their own clock gate and the four buffers under it, which keep the counters' clock slew within the limit with no tree builder."
 
 # the ECO's own targets: release 1.2's margins at the top, and no start cell moved
 [[goal]]

@@ -33,24 +33,28 @@ proc clock_gated {net} {
   return [list none $gated]
 }
 
-# The start's clock pins on ungated clk, by kind: a new flop takes the leaf of the nearest flop,
-# and a new clock gate the net of the nearest gate, so that its flops sit as deep in the tree as
-# those of the gates beside it.
-set leaves [dict create flop {} gate {}]
+# The start's clock pins on ungated clk and hclk, by clock and kind: a new flop takes the leaf of
+# the nearest flop of its clock, and a new clock gate the net of the nearest gate, so that its flops
+# sit as deep in the tree as those of the gates beside it.
+set leaves [dict create]
 foreach inst [$block getInsts] {
   set pin [$inst findITerm CLK]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
-  if {[clock_gated [$pin getNet]] ne {clk 0}} continue
+  lassign [clock_gated [$pin getNet]] root gated
+  if {$gated || $root ni {clk hclk}} continue
   set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "flop"}]
-  dict lappend leaves $kind [list {*}[$inst getLocation] [$pin getNet]]
+  dict lappend leaves "$root $kind" [list {*}[$inst getLocation] [$pin getNet]]
 }
 
-proc nearest_leaf {inst kind} {
+proc nearest_leaf {inst root kind} {
   global leaves
   lassign [$inst getLocation] x y
   set best NULL
   set best_distance inf
-  foreach leaf [dict get $leaves $kind] {
+  if {![dict exists $leaves "$root $kind"]} {
+    utl::error FLW 154 "No $kind of the start hangs on $root."
+  }
+  foreach leaf [dict get $leaves "$root $kind"] {
     lassign $leaf leaf_x leaf_y net
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
@@ -155,16 +159,18 @@ foreach inst $added {
   set net [$pin getNet]
   set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
   if {$driver ne "NULL" && [$driver getInst] in $gates} continue
-  if {[clock_gated $net] ne {clk 0}} {
-    utl::error FLW 141 "New cell [$inst getName] is clocked by [lindex [clock_gated $net] 0], which has no local tree here."
+  lassign [clock_gated $net] root gated
+  if {$gated || $root ni {clk hclk}} {
+    utl::error FLW 141 "New cell [$inst getName] is clocked by $root, which has no local tree here."
   }
-  set leaf [nearest_leaf $inst [expr {$inst in $gates ? "gate" : "flop"}]]
+  set leaf [nearest_leaf $inst $root [expr {$inst in $gates ? "gate" : "flop"}]]
   $pin disconnect
   $pin connect $leaf
   utl::info FLW 142 "[$inst getName] clocked from [$leaf getName]."
 }
 
-# The start's chains: each clk flop of a joined chain with its chain, place and successor.
+# The start's chains: each clk flop of a joined chain, and each flop of the hclk chain, with its
+# chain, clock, place and successor.
 set chain_flops [dict create]
 set successor [dict create]
 set in [open $::env(ECO_SCAN)]
@@ -173,19 +179,19 @@ while {[gets $in line] >= 0} {
   if {[lindex $fields 0] ne "flop"} continue
   lassign $fields kind name master chain position x y leaf root gated source_kind source
   if {$source_kind eq "flop"} { dict set successor $source $name }
-  if {$chain < 32 && $root eq "clk"} {
-    dict set chain_flops $name [list $chain [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+  if {($chain < 32 && $root eq "clk") || ($chain == 33 && $root eq "hclk")} {
+    dict set chain_flops $name [list $chain [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] $root]
   }
 }
 close $in
 
-proc nearest_chain_flop {x y {chain ""}} {
+proc nearest_chain_flop {x y root {chain ""}} {
   global chain_flops successor
   set best ""
   set best_distance inf
   dict for {name flop} $chain_flops {
-    lassign $flop flop_chain flop_x flop_y
-    if {$chain ne "" && $flop_chain != $chain} continue
+    lassign $flop flop_chain flop_x flop_y flop_root
+    if {$flop_root ne $root || ($chain ne "" && $flop_chain != $chain)} continue
     if {![dict exists $successor $name]} continue
     set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
     if {$distance < $best_distance} {
@@ -202,11 +208,13 @@ proc nearest_chain_flop {x y {chain ""}} {
 set runs [dict create]
 foreach inst $added {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  dict lappend runs [module_of [$inst getName]] $inst
+  set root [lindex [clock_gated [[$inst findITerm CLK] getNet]] 0]
+  dict lappend runs [list [module_of [$inst getName]] $root] $inst
 }
 set max_run 100
 set chain_runs [dict create]
-dict for {module members} $runs {
+dict for {run members} $runs {
+  lassign $run module root
   set sum_x 0
   set sum_y 0
   foreach inst $members {
@@ -214,7 +222,7 @@ dict for {module members} $runs {
     incr sum_x $x
     incr sum_y $y
   }
-  set nearest [nearest_chain_flop [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  set nearest [nearest_chain_flop [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $root]
   dict lappend chain_runs [lindex [dict get $chain_flops $nearest] 0] {*}$members
 }
 dict for {chain members} $chain_runs {
@@ -230,7 +238,8 @@ dict for {chain members} $chain_runs {
     incr sum_y $y
     lappend ordered [list $x $inst]
   }
-  set anchor [nearest_chain_flop [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $chain]
+  set root [expr {$chain == 33 ? "hclk" : "clk"}]
+  set anchor [nearest_chain_flop [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $root $chain]
   set next [$block findInst [dict get $successor $anchor]]
   set link [[$next findITerm SI] getNet]
   foreach pair [lsort -integer -index 0 $ordered] {
