@@ -1,6 +1,18 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -62,6 +62,16 @@
+@@ -3,8 +3,9 @@
+ 
+ ``mme_tb`` is the self-checking testbench of ``mme_top``. It drives the
+ cluster (instance ``dut``) through its top-level ports only, on ``clk`` at
+-943 ps and ``hclk`` at 2.5 ns with unrelated phases, and checks what comes
+-out against the reference model's expected results. It is written from the
++943 ps and ``hclk`` at 2.5 ns with unrelated phases (4 ns in part of one
++run), and checks what comes out against the reference model's expected
++results. It is written from the
+ interface specification and the function specification, and takes no signal
+ from inside the design.
+ 
+@@ -62,6 +63,16 @@
    outstanding, when an AHB transfer waits 1,000 ``hclk`` cycles, or after
    120,000 cycles, about four times the longest run.
  
@@ -17,7 +29,7 @@
  At the start of every run both resets are applied together, ``ID`` and
  ``RESET_STATUS`` are read, ``CTRL`` must read 0 and ``STATUS`` must show the
  cluster idle. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
-@@ -74,7 +84,8 @@
+@@ -74,7 +85,8 @@
    noisy texture with the fill streaming and ``res_ready`` always high. It
    prints ``FIGURE lanes`` and ``FIGURE cluster_cycles``, the cycles from the
    first to the last result packet divided by the packets between them,
@@ -27,7 +39,35 @@
  
  worst
    Back-to-back worst-case jobs on partition 0 alone. It prints ``FIGURE
-@@ -139,6 +150,49 @@
+@@ -109,6 +121,27 @@
+   case then runs again from its start, and no beat of the dropped jobs may
+   appear. A second core reset, late in a ``CTRL`` write to the idle cluster,
+   may find the write answered or not, but ``CTRL`` must read 0 after it.
++  The ``reset_write`` run follows.
++
++reset_write
++  A ``CTRL`` write of 1, a start of the memory test and a clear of
++  ``COUNT`` are each placed against a core reset of exactly three ``clk``
++  edges. ``rst_n`` falls from 6 ns before to 8 ns after the start of the
++  write's address phase, in 57 steps of 250 ps, first with ``hclk`` at
++  2.5 ns and then at 4 ns. Once ``RESET_STATUS`` is clear, ``CTRL`` is read,
++  or ``job_ready``, ``fill_ready`` and ``STATUS`` show whether the memory test
++  runs, or ``COUNT`` is read. A write answered with ERROR must have had no
++  effect, and a write answered before ``rst_n`` fell must be OKAY and must
++  not survive the reset. A write answered with OKAY may or may not be seen
++  done. A memory test that runs is stopped by a core reset of 16 cycles,
++  except the first, which runs to its end with no failing bank. Before each
++  sweep the same write is made once the core is out of a reset, and it must
++  get OKAY and be done. For the clear, one job of the restart case is
++  counted first, and ``COUNT`` must read 0 after it. The run prints the
++  ERROR and OKAY counts of each write and ``hclk`` period, and lists every
++  write answered ERROR that took effect. Note that a clear in the sweep can
++  never be seen done, because the reset empties ``COUNT`` and a job counted
++  after it keeps the clear refused.
+ 
+ reset_hclk
+   The updates case runs while the fabric reset is applied in several places.
+@@ -139,8 +172,66 @@
    same ``CTRL`` write without a reset must set the halt, and ``CTRL`` is
    written back to 0.
  
@@ -74,9 +114,27 @@
 +  cluster may be done or not, so ``COUNT`` must then read 0 or the unchanged
 +  counts.
 +
++halt
++  ``CTRL`` is set to halt on the idle cluster, and the restart case is
++  offered. The fill source sends each update only once its job's first beat
++  has been taken. For 3,000 cycles no job beat may be taken and ``STATUS``
++  must show the cluster idle. The memory test then runs as software runs it
++  (``job_ready`` and ``fill_ready`` low while it runs, no failing bank), the
++  halt is cleared and the restart case runs bit-exact. The worst case then
++  runs on partition 0 until the job port has stalled for 32 cycles inside a
++  packet, with the previous packet waiting for the partition. The halt is
++  written, and the packet at the port must be taken whole and every packet
++  taken must give its result, so that ``STATUS`` shows the cluster idle while
++  the next packet is still offered. It must stay so, with no job beat taken,
++  for 1,000 cycles. The halt is then cleared and the worst case runs to its
++  end bit-exact.
++
  bist
-   A start of the wrong size is refused and has no effect. Starts with one
+-  A start of the wrong size is refused and has no effect. Starts with one
++  The ``halt`` run first, followed by both resets. A start of the wrong size is refused and has no effect. Starts with one
    update pending and with jobs running get ERROR and set ``bist_refused``,
+   and those jobs finish bit-exact. Once the cluster is idle the memory test
+   of all 64 banks is started and ``STATUS`` is polled until ``bist_done``.
 --- a/tb/mme_tb.sv
 +++ b/tb/mme_tb.sv
 @@ -18,6 +18,7 @@
@@ -95,28 +153,41 @@
  
    // clocks and resets
    // initial values here, not in the processes, keep a random start from making an edge at time 0
-@@ -45,6 +47,8 @@
-   bit ports_live = 1'b0;
-   logic hresetn = 1'b1;
- 
-+  localparam real HCLK_PERIOD_NS = 2.5;
-+
+@@ -48,6 +50,8 @@
    real period_ns;
    int  clk_high_ps;
    int  clk_low_ps;
-@@ -68,9 +72,9 @@
++  // one run changes it between register accesses
++  real hclk_period_ns = 2.5;
+ 
+   initial begin
+     if (!$value$plusargs("period_ns=%f", period_ns))
+@@ -67,12 +71,14 @@
+   // hclk starts out of phase with clk
    initial begin
      #0.31;
++    // verilator lint_off ZERODLY
      forever begin
 -      #1.25;
-+      #(HCLK_PERIOD_NS / 2.0);
++      #(hclk_period_ns / 2.0);
        hclk = 1'b1;
 -      #1.25;
-+      #(HCLK_PERIOD_NS / 2.0);
++      #(hclk_period_ns / 2.0);
        hclk = 1'b0;
      end
++    // verilator lint_on ZERODLY
    end
-@@ -286,6 +290,17 @@
+ 
+   // design under test
+@@ -244,6 +250,7 @@
+   int          fill_taken;
+   logic        fill_free;
+   int unsigned fill_random;
++  logic        fill_follow;
+ 
+   logic        idle_noise;
+ 
+@@ -286,6 +293,17 @@
    logic        ready_watch;
    int          ready_seen_cycle;
  
@@ -134,7 +205,15 @@
    initial begin
      scan_en = 1'b0;
      test_mode = 1'b0;
-@@ -351,6 +366,12 @@
+@@ -320,6 +338,7 @@
+     fill_ptr = 0;
+     fill_taken = 0;
+     fill_free = 1'b1;
++    fill_follow = 1'b0;
+     idle_noise = 1'b0;
+     ready_mode = READY_ALWAYS;
+     ready_hold = 0;
+@@ -351,6 +370,12 @@
      reset_low_edges = 0;
      ready_watch = 1'b0;
      ready_seen_cycle = -1;
@@ -147,7 +226,7 @@
    end
  
    initial begin
-@@ -358,12 +379,15 @@
+@@ -358,12 +383,15 @@
      job_random = 32'h1234_5678 ^ seed;
      fill_random = 32'h9E37_79B9 ^ (seed * 7);
      ready_random = 32'h85EB_CA6B ^ (seed * 13);
@@ -163,7 +242,23 @@
    end
  
    // Ports are driven and sampled only in the always blocks below. The runs change their
-@@ -460,6 +484,9 @@
+@@ -454,12 +482,25 @@
+     end
+   end
+ 
++  // With fill_follow set, the fill source sends an update only once the first beat of its job
++  // is taken, as a source that sends every update after its job.
++  always @(negedge clk) begin
++    int begun;
++    if (fill_follow) begin
++      begun = (job_taken + JOB_BEATS - 1) / JOB_BEATS;
++      fill_end = begun == 0 ? 0 : update_end[begun - 1];
++    end
++  end
++
+   // result back-pressure
+   always @(posedge clk) begin
+     case (ready_mode)
        READY_RANDOM: begin
          ready_level = next_random(ready_random) % 4 != 0;
        end
@@ -173,7 +268,7 @@
        READY_STRETCH: begin
          if (ready_hold > 0) begin
            ready_hold--;
-@@ -603,6 +630,37 @@
+@@ -603,6 +644,37 @@
        ready_seen_cycle = cycle;
    end
  
@@ -211,7 +306,7 @@
    // end of run
    task automatic finish_run();
      $display("%s: ended at cycle %0d", test_name, cycle);
-@@ -835,6 +893,99 @@
+@@ -835,6 +907,99 @@
        fail($sformatf("STATUS 0x%08h: idle with busy or pending bits", data));
    endtask
  
@@ -311,7 +406,7 @@
    // resets
    task automatic core_out_of_reset();
      logic [31:0] data;
-@@ -874,8 +1025,13 @@
+@@ -874,8 +1039,13 @@
      job_gap = 4;
      fill_gap = 4;
      ready_mode = READY_ALWAYS;
@@ -326,7 +421,225 @@
      if (parts_seen != 8'hff || res_packets - steady_first_packets < 8)
        fail("workload: too few packets after every partition's first, no steady rate");
      $display("workload: %0d regions, %.1f cycles a region including the row start", res_packets, cluster_cycles());
-@@ -1196,7 +1352,7 @@
+@@ -1059,6 +1229,217 @@
+     check_idle();
+   endtask
+ 
++  // register writes against the shortest core reset
++  localparam int WRITE_CTRL = 0;
++  localparam int WRITE_BIST = 1;
++  localparam int WRITE_CLEAR = 2;
++
++  function automatic string write_name(input int kind);
++    case (kind)
++      WRITE_CTRL: return "CTRL write";
++      WRITE_BIST: return "BIST start";
++      default: return "COUNT clear";
++    endcase
++  endfunction
++
++  function automatic logic [31:0] write_addr(input int kind);
++    case (kind)
++      WRITE_CTRL: return REG_CTRL;
++      WRITE_BIST: return REG_BIST;
++      default: return REG_COUNT;
++    endcase
++  endfunction
++
++  int bist_completions;
++
++  // A fall on a rising edge of clk is moved by 5 ps, because the count of edges low would then
++  // depend on the event order.
++  task automatic short_core_reset(input real delay, output realtime fall);
++    int period_ps;
++    int phase_ps;
++    period_ps = clk_low_ps + clk_high_ps;
++    phase_ps = ($rtoi(($realtime + delay) * 1000.0 + 0.5) - clk_low_ps) % period_ps;
++    if (phase_ps < 5 || phase_ps > period_ps - 5)
++      delay += 0.005;
++    // verilator lint_off ZERODLY
++    #(delay);
++    // verilator lint_on ZERODLY
++    rst_n = 1'b0;
++    fall = $realtime;
++    repeat (3) @(posedge clk);
++    @(negedge clk);
++    rst_n = 1'b1;
++  endtask
++
++  // the first test to start runs to its end, a core reset stops the others
++  task automatic memory_test_ran(output logic ran);
++    logic [31:0] data;
++    int start;
++    start = cycle;
++    while (!(job_ready === 1'b1 && fill_ready === 1'b1) && cycle - start < 200)
++      @(negedge clk);
++    reg_read(REG_STATUS, data);
++    ran = !(job_ready === 1'b1 && fill_ready === 1'b1) || data[1] !== 1'b0 || data[2] !== 1'b0;
++    if (!ran)
++      return;
++    if (bist_completions == 0) begin
++      bist_completions++;
++      status_wait(STATUS_BIST_DONE, STATUS_BIST_DONE, 2000, data);
++      reg_expect(REG_BIST_FAIL0, 32'hFFFF_FFFF, 32'h0);
++      reg_expect(REG_BIST_FAIL1, 32'hFFFF_FFFF, 32'h0);
++    end else begin
++      @(negedge clk);
++      rst_n = 1'b0;
++      wait_cycles(16);
++      rst_n = 1'b1;
++      core_out_of_reset();
++    end
++    reg_expect(REG_STATUS, STATUS_IDLE | STATUS_BIST_BUSY, STATUS_IDLE);
++  endtask
++
++  // An executed clear cannot be seen here, because the reset has emptied COUNT and a packet
++  // counted after it keeps the clear refused.
++  task automatic write_effect(input int kind, output logic done);
++    logic [31:0] data;
++    done = 1'b0;
++    case (kind)
++      WRITE_CTRL: begin
++        reg_read(REG_CTRL, data);
++        done = data[0];
++        if (data[0] === 1'b1)
++          reg_write(REG_CTRL, 32'h0);
++        else if (data !== 32'h0)
++          fail($sformatf("CTRL reads 0x%08h", data));
++      end
++      WRITE_BIST: memory_test_ran(done);
++      default: begin
++        reg_read(REG_COUNT, data);
++        count_check("COUNT after the core reset", data);
++      end
++    endcase
++  endtask
++
++  // the write far from a reset, after one has ended
++  task automatic write_far(input int kind);
++    logic [31:0] data;
++    logic error;
++    logic aborted;
++    logic done;
++    realtime fall;
++
++    @(negedge clk);
++    short_core_reset(0.1, fall);
++    core_out_of_reset();
++    if (kind == WRITE_CLEAR) begin
++      stream_start(1, update_end[0]);
++      wait_case_done();
++      check_idle();
++      reg_expect(REG_COUNT, 32'hFFFF_FFFF, 32'h0001_0001);
++    end
++    u_ahb.transfer(1'b1, write_addr(kind), 32'h1, SIZE_WORD, data, error, aborted);
++    if (error || aborted)
++      fail($sformatf("%s after the core reset: error %b aborted %b", write_name(kind), error, aborted));
++    if (kind == WRITE_CLEAR) begin
++      count_forget($realtime);
++      reg_expect(REG_COUNT, 32'hFFFF_FFFF, 32'h0);
++    end else begin
++      write_effect(kind, done);
++      if (!done)
++        fail($sformatf("%s after the core reset answered OKAY and not done", write_name(kind)));
++    end
++  endtask
++
++  // The write is posted at a falling edge of hclk, so that its address phase starts at the next
++  // rising edge, and rst_n falls at the given offset from that edge.
++  task automatic write_near_reset(input int kind, input real offset, output logic error, output logic done,
++                                  output realtime fall);
++    logic [31:0] data;
++    logic aborted;
++    int waits;
++    int lead;
++    realtime phase;
++
++    @(negedge hclk);
++    lead = 0;
++    while (lead * hclk_period_ns + hclk_period_ns / 2.0 + offset < 0.1)
++      lead++;
++    phase = $realtime + lead * hclk_period_ns + hclk_period_ns / 2.0;
++    fork
++      short_core_reset(phase + offset - $realtime, fall);
++      begin
++        repeat (lead) @(negedge hclk);
++        u_ahb.post_here(1'b1, write_addr(kind), 32'h1, SIZE_WORD);
++        u_ahb.finish_wait(data, error, aborted, waits);
++      end
++    join
++    if (access_start < phase - 0.002 || access_start > phase + 0.002)
++      fail($sformatf("%s address phase at %0.3f ns, placed at %0.3f ns", write_name(kind), access_start, phase));
++    if (aborted)
++      fail($sformatf("%s aborted by the core reset", write_name(kind)));
++    core_out_of_reset();
++    write_effect(kind, done);
++    if (access_answer < fall && error)
++      fail($sformatf("%s answered ERROR before rst_n fell", write_name(kind)));
++    if (access_answer < fall && done)
++      fail($sformatf("%s answered before rst_n fell still in effect after the reset", write_name(kind)));
++  endtask
++
++  // Writes answered ERROR that took effect fail the run once at its end, so that the whole sweep
++  // is printed.
++  task automatic run_reset_write();
++    localparam real FIRST_OFFSET = -6.0;
++    localparam real STEP = 0.25;
++    localparam int PLACEMENTS = 57;
++    real periods [2] = '{2.5, 4.0};
++    int refused;
++    int accepted;
++    int seen;
++    int violations;
++    logic error;
++    logic done;
++    realtime fall;
++    real offset;
++
++    load_case("restart", 1);
++    bist_completions = 0;
++    violations = 0;
++    foreach (periods[p]) begin
++      @(negedge hclk);
++      hclk_period_ns = periods[p];
++      repeat (4) @(negedge hclk);
++      for (int kind = WRITE_CTRL; kind <= WRITE_CLEAR; kind++) begin
++        write_far(kind);
++        refused = 0;
++        accepted = 0;
++        seen = 0;
++        for (int i = 0; i < PLACEMENTS; i++) begin
++          offset = FIRST_OFFSET + i * STEP;
++          write_near_reset(kind, offset, error, done, fall);
++          if (error)
++            refused++;
++          else
++            accepted++;
++          if (!error && done)
++            seen++;
++          if (error && done) begin
++            violations++;
++            $display("%s, hclk %0.1f ns, rst_n falling %0.2f ns from the address phase: ERROR, but done",
++                     write_name(kind), hclk_period_ns, offset);
++          end
++        end
++        $display("%s, hclk %0.1f ns: %0d placements from %0.2f ns in %0.2f ns steps, %0d ERROR, %0d OKAY (%0d seen done after the reset)",
++                 write_name(kind), hclk_period_ns, PLACEMENTS, FIRST_OFFSET, STEP, refused, accepted, seen);
++      end
++    end
++    @(negedge hclk);
++    hclk_period_ns = 2.5;
++    repeat (4) @(negedge hclk);
++    check_idle();
++    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0);
++    if (violations > 0)
++      fail($sformatf("%0d writes answered ERROR took effect", violations));
++  endtask
++
+   // fabric reset in the middle of an access
+   task automatic fabric_reset_during(input logic write, input logic [31:0] addr, input logic [31:0] value,
+                                      input int depth, input int hold);
+@@ -1196,7 +1577,7 @@
      expect_flowing("refused writes");
  
      // unmapped offsets and upper address bits
@@ -335,7 +648,159 @@
      reg_expect(32'hFC, 32'hFFFF_FFFF, 32'h0);
      reg_write(32'h20, 32'hFFFF_FFFF);
      reg_expect(32'hABCD_EF00, 32'hFFFF_FFFF, ID_VALUE);
-@@ -1432,6 +1588,348 @@
+@@ -1345,6 +1726,151 @@
+     reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0);
+   endtask
+ 
++  // idle with the next packet offered
++  task automatic halt_hold(input string step, input int cycles, output logic held);
++    logic [31:0] data;
++    int beats;
++    int start;
++    held = 1'b1;
++    beats = job_taken;
++    start = cycle;
++    while (cycle - start < cycles) begin
++      repeat (64) @(negedge hclk);
++      reg_read(REG_STATUS, data);
++      if (job_valid !== 1'b1 || job_taken >= job_end) begin
++        fail($sformatf("%s: the source offers no packet, the halt cannot be seen", step));
++        finish_run();
++      end
++      if (data[0] !== 1'b1 || job_taken != beats) begin
++        fail($sformatf("%s: STATUS 0x%08h and %0d job beats taken while halted", step, data, job_taken - beats));
++        held = 1'b0;
++        break;
++      end
++    end
++    if (held)
++      $display("%s: idle with no job beat taken for %0d cycles, job_ready %b", step, cycle - start, job_ready);
++  endtask
++
++  // memory test as software runs it, with the job source held by the halt
++  task automatic halt_memory_test();
++    logic [31:0] data;
++    int busy_issue;
++    int issue;
++    int polls;
++    int beats;
++
++    beats = job_taken;
++    reg_write(REG_BIST, 32'h1);
++    @(negedge clk);
++    ready_seen_cycle = -1;
++    ready_watch = 1'b1;
++    polls = 0;
++    busy_issue = -1;
++    forever begin
++      issue = cycle;
++      reg_read(REG_STATUS, data);
++      polls++;
++      if (data[1] === 1'b1)
++        busy_issue = issue;
++      else
++        break;
++      if (polls > 2000) begin
++        fail($sformatf("memory test under halt still running, STATUS 0x%08h", data));
++        finish_run();
++      end
++      repeat (16) @(negedge hclk);
++    end
++    ready_watch = 1'b0;
++    $display("memory test under halt: done after %0d polls", polls);
++    if ((data & (STATUS_IDLE | STATUS_BIST_DONE)) !== (STATUS_IDLE | STATUS_BIST_DONE))
++      fail($sformatf("STATUS 0x%08h after the memory test under halt, expected idle and bist_done", data));
++    if (busy_issue < 0)
++      fail("memory test under halt never seen busy");
++    else if (ready_seen_cycle >= 0 && ready_seen_cycle <= busy_issue)
++      fail($sformatf("job_ready or fill_ready high at cycle %0d while the memory test ran", ready_seen_cycle));
++    if (job_taken != beats)
++      fail("job beats taken during the memory test under halt");
++    reg_expect(REG_BIST_FAIL0, 32'hFFFF_FFFF, 32'h0);
++    reg_expect(REG_BIST_FAIL1, 32'hFFFF_FFFF, 32'h0);
++  endtask
++
++  task automatic halt_release();
++    reg_write(REG_CTRL, 32'h0);
++    @(negedge clk);
++    fill_follow = 1'b0;
++    fill_end = case_fill_beats;
++    stall_watch = 1'b1;
++    wait_case_done();
++    check_idle();
++  endtask
++
++  task automatic run_halt();
++    logic [31:0] data;
++    logic held;
++    int stalled;
++    int start;
++    int under_way;
++
++    job_gap = 0;
++    fill_gap = 16;
++    ready_mode = READY_RANDOM;
++
++    // halt on the idle cluster, the restart case offered
++    load_case("restart", job_limit);
++    reg_write(REG_CTRL, 32'h1);
++    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h1);
++    stream_start(case_jobs, 0);
++    fill_follow = 1'b1;
++    halt_hold("halt on the idle cluster", 3000, held);
++
++    // the halt keeps the next job out, so the caches take whole windows after the test
++    if (held)
++      halt_memory_test();
++    halt_release();
++
++    // worst-case jobs on partition 0 until the port stalls inside a packet, the packet before it
++    // waiting in the dispatcher
++    load_case("worst", job_limit);
++    if (case_jobs < 5) begin
++      fail("worst: fewer than five jobs for the halt");
++      finish_run();
++    end
++    job_gap = 0;
++    stream_start(case_jobs, 0);
++    fill_follow = 1'b1;
++    stall_watch = 1'b1;
++    stalled = 0;
++    start = cycle;
++    while (stalled < 32) begin
++      @(negedge clk);
++      if (job_valid && job_ready === 1'b0 && job_taken % JOB_BEATS != 0)
++        stalled++;
++      else
++        stalled = 0;
++      if (cycle - start > 20000 || job_taken >= job_end) begin
++        fail("worst: the job port never stalled inside a packet");
++        finish_run();
++      end
++    end
++
++    // halt, then the cluster drains while the source keeps offering
++    stall_watch = 1'b0;
++    reg_write(REG_CTRL, 32'h1);
++    under_way = job_taken / JOB_BEATS;
++    if (job_taken % JOB_BEATS == 0 || jobs_in_cluster() < 2)
++      fail($sformatf("halt written with job beat %0d taken and %0d jobs in the cluster, expected a packet under way behind two",
++                     job_taken, jobs_in_cluster()));
++    $display("halt with job %0d under way at beat %0d and %0d jobs in the cluster", under_way,
++             job_taken % JOB_BEATS, jobs_in_cluster());
++    status_wait(STATUS_IDLE, STATUS_IDLE, 500, data);
++    if (job_taken != (under_way + 1) * JOB_BEATS || res_taken != job_taken / JOB_BEATS * RES_BEATS)
++      fail($sformatf("idle under halt with %0d job beats and %0d result beats taken, expected jobs 0 to %0d whole",
++                     job_taken, res_taken, under_way));
++    halt_hold("halt with jobs in flight", 1000, held);
++    halt_release();
++    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0);
++  endtask
++
+   task automatic run_bist();
+     logic [31:0] data;
+     int busy_issue;
+@@ -1432,6 +1958,348 @@
      reg_expect(REG_STATUS, STATUS_BIST_DONE | STATUS_BIST_REFUSED, STATUS_BIST_DONE | STATUS_BIST_REFUSED);
    endtask
  
@@ -547,9 +1012,9 @@
 +    tries = 0;
 +    forever begin
 +      @(negedge clk);
-+      gap = hclk_edge_time + HCLK_PERIOD_NS - $realtime;
-+      if (jobs_in_cluster() > 0 && gap > 3.0 * clk_period_ns() - HCLK_PERIOD_NS + 0.05 &&
-+          gap < HCLK_PERIOD_NS - 0.05 && gap < 3.0 * clk_period_ns() - 0.05)
++      gap = hclk_edge_time + hclk_period_ns - $realtime;
++      if (jobs_in_cluster() > 0 && gap > 3.0 * clk_period_ns() - hclk_period_ns + 0.05 &&
++          gap < hclk_period_ns - 0.05 && gap < 3.0 * clk_period_ns() - 0.05)
 +        break;
 +      tries++;
 +      if (tries > 2000 || res_taken >= res_end) begin
@@ -569,7 +1034,7 @@
 +    rst_n = 1'b1;
 +    released = $realtime;
 +    u_ahb.finish_wait(data, error, aborted, waits);
-+    if (!(access_start < released && access_start + HCLK_PERIOD_NS > released))
++    if (!(access_start < released && access_start + hclk_period_ns > released))
 +      fail("COUNT read not taken at the first hclk edge after rst_n rose");
 +
 +    // ERROR while the fabric side still sees the core in reset, otherwise the cleared counts
@@ -684,14 +1149,29 @@
    // main
    initial begin
      power_on();
-@@ -1446,6 +1944,10 @@
-       "reset_clk": run_reset_clk();
+@@ -1443,10 +2311,23 @@
+       "slices": run_slices();
+       "stagger": run_stagger();
+       "corner": run_corner();
+-      "reset_clk": run_reset_clk();
++      "reset_clk": begin
++        run_reset_clk();
++        run_reset_write();
++      end
++      "reset_write": run_reset_write();
        "reset_hclk": run_reset_hclk();
        "reset_request": run_reset_request();
+-      "bist": run_bist();
 +      "count": run_count();
 +      "count_clear": run_count_clear();
 +      "count_core_reset": run_count_core_reset();
 +      "count_fabric_reset": run_count_fabric_reset();
-       "bist": run_bist();
++      "bist": begin
++        run_halt();
++        power_on();
++        run_bist();
++      end
++      "halt": run_halt();
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
+     finish_run();
