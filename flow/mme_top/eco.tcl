@@ -34,8 +34,10 @@ proc clock_gated {net} {
 }
 
 # The start's clock pins on ungated clk and hclk, by clock and kind: a new flop takes the leaf of
-# the nearest flop of its clock, and a new clock gate the net of the nearest gate, so that its flops
-# sit as deep in the tree as those of the gates beside it.
+# the nearest flop or clock gate of its clock, and a new clock gate the net of the nearest gate, so
+# that its flops sit as deep in the tree as those of the gates beside it. A gate's leaf can be the
+# only one near a new flop, and a far leaf's long wire breaks the clock slew limit; the flop then
+# clocks early by the gate's delay, which repair takes up.
 set leaves [dict create]
 foreach inst [$block getInsts] {
   set pin [$inst findITerm CLK]
@@ -51,10 +53,15 @@ proc nearest_leaf {inst root kind} {
   lassign [$inst getLocation] x y
   set best NULL
   set best_distance inf
-  if {![dict exists $leaves "$root $kind"]} {
+  set kinds [expr {$kind eq "gate" ? {gate} : {flop gate}}]
+  set candidates {}
+  foreach leaf_kind $kinds {
+    if {[dict exists $leaves "$root $leaf_kind"]} { lappend candidates {*}[dict get $leaves "$root $leaf_kind"] }
+  }
+  if {![llength $candidates]} {
     utl::error FLW 154 "No $kind of the start hangs on $root."
   }
-  foreach leaf [dict get $leaves "$root $kind"] {
+  foreach leaf $candidates {
     lassign $leaf leaf_x leaf_y net
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
