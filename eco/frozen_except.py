@@ -41,6 +41,8 @@ def main():
         sys.exit("frozen_except: the ECO stage lists no new flop or no new clock cell")
     # sign-off's placement item leaves fill and decap cells out, and a name that matches no change
     # fails, so they are not listed
+    leaf_buffers = [name for name in clock_cells if name.endswith(".eco_buffer")]
+    gate_cells = [name for name in clock_cells if name not in leaf_buffers]
     logic = [name for name in removed if not re.match(r"(FILLER|DECAP|TAP)", name)]
     block = (
         f"{BEGIN}\n"
@@ -52,8 +54,11 @@ def main():
            + quoted([name for pair in renamed for name in reversed(pair)]) if renamed else "")
         + f"  # {len(flops)} new flops on the local clk and hclk trees\n"
         + quoted(flops)
-        + f"  # the counters' clock gate and the {len(clock_cells) - 1} buffers under it\n"
-        + quoted(clock_cells)
+        + f"  # the counters' clock gate and the {len(gate_cells) - 1} buffers under it\n"
+        + quoted(gate_cells)
+        + (f"  # {len(leaf_buffers)} {'buffer that carries' if len(leaf_buffers) == 1 else 'buffers that carry'}"
+           " a leaf's clock to new flops beyond its reach\n"
+           + quoted(leaf_buffers) if leaf_buffers else "")
         + "]\n"
         f"{END}\n"
     )

@@ -89,9 +89,11 @@ except = [
   "u_core_regs.u_count_gate.buffer2",
   "u_core_regs.u_count_gate.buffer3",
   "u_core_regs.u_count_gate.u_icg",
+  # 1 buffer that carries a leaf's clock to new flops beyond its reach
+  "clknet_leaf_25_clknet_clock_local_2.eco_buffer",
 ]
 # end of exceptions
-reason = "The patch's changed registers lose the cells of their old cones that nothing else reads. The new flops (the 32 counters, the two pulse registers beside them, the result pulse register at the result port and the AHB slave's copy of its request from the edge before) join the local clk and hclk trees, the counters through their own clock gate and the four buffers under it, which keep the counters' clock slew within the limit with no tree builder."
+reason = "The patch's changed registers lose the cells of their old cones that nothing else reads. The new flops (the 32 counters, the two pulse registers beside them, the result pulse register at the result port and the AHB slave's copy of its request from the edge before) join the local clk and hclk trees, the counters through their own clock gate and the four buffers under it, which keep the counters' clock slew within the limit with no tree builder. The three new flops beyond their leaf's reach (the two pulse registers beside the counters and the result port's pulse register, 92 to 96 um from the leaf's driver) hang on one buffer of the local trees' kind fed by that leaf, for the same slew limit."
 
 # the ECO's own targets: release 1.2's margins at the top, and no start cell moved
 [[goal]]

@@ -34,34 +34,47 @@ proc clock_gated {net} {
 }
 
 # The start's clock pins on ungated clk and hclk, by clock and kind: a new flop takes the leaf of
-# the nearest flop or clock gate of its clock, and a new clock gate the net of the nearest gate, so
-# that its flops sit as deep in the tree as those of the gates beside it. A gate's leaf can be the
-# only one near a new flop, and a far leaf's long wire breaks the clock slew limit; the flop then
-# clocks early by the gate's delay, which repair takes up.
+# the nearest flop of its clock, and a new clock gate the net of the nearest gate, so that its flops
+# sit as deep in the tree as those of the gates beside it. Each flop leaf's driver place and span
+# (its farthest flop from the driver) are kept as well.
 set leaves [dict create]
+set leaf_driver [dict create]
+set leaf_span [dict create]
 foreach inst [$block getInsts] {
   set pin [$inst findITerm CLK]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
-  lassign [clock_gated [$pin getNet]] root gated
+  set net [$pin getNet]
+  lassign [clock_gated $net] root gated
   if {$gated || $root ni {clk hclk}} continue
   set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "flop"}]
-  dict lappend leaves "$root $kind" [list {*}[$inst getLocation] [$pin getNet]]
+  dict lappend leaves "$root $kind" [list {*}[$inst getLocation] $net]
+  set driver [$net getFirstOutput]
+  if {$kind ne "flop" || $driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  dict set leaf_driver [$net getName] [list $driver_x $driver_y]
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {![dict exists $leaf_span [$net getName]] || [dict get $leaf_span [$net getName]] < $distance} {
+    dict set leaf_span [$net getName] $distance
+  }
 }
+
+# A leaf reaches as far as the median of the start's flop leaves' spans. A new flop farther from
+# its leaf's driver gets a buffer of the local trees' kind near it (below), since a long leaf wire
+# breaks the clock slew limit at the flop.
+set spans [lsort -integer [dict values $leaf_span]]
+set leaf_reach [lindex $spans [expr {[llength $spans] / 2}]]
+utl::info FLW 155 "[llength $spans] flop leaves in the start, median span [format %.1f [expr {$leaf_reach / 1000.0}]] um."
 
 proc nearest_leaf {inst root kind} {
   global leaves
   lassign [$inst getLocation] x y
   set best NULL
   set best_distance inf
-  set kinds [expr {$kind eq "gate" ? {gate} : {flop gate}}]
-  set candidates {}
-  foreach leaf_kind $kinds {
-    if {[dict exists $leaves "$root $leaf_kind"]} { lappend candidates {*}[dict get $leaves "$root $leaf_kind"] }
-  }
-  if {![llength $candidates]} {
+  if {![dict exists $leaves "$root $kind"]} {
     utl::error FLW 154 "No $kind of the start hangs on $root."
   }
-  foreach leaf $candidates {
+  foreach leaf [dict get $leaves "$root $kind"] {
     lassign $leaf leaf_x leaf_y net
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
@@ -156,6 +169,7 @@ for {set round 0} {$round < 20} {incr round} {
 
 # new clock gates and flops on the local tree of their stretch
 set gates {}
+set far_flops [dict create]
 foreach inst $added {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master]} { lappend gates $inst }
@@ -174,6 +188,14 @@ foreach inst $added {
   $pin disconnect
   $pin connect $leaf
   utl::info FLW 142 "[$inst getName] clocked from [$leaf getName]."
+  if {$inst in $gates} continue
+  lassign [dict get $leaf_driver [$leaf getName]] driver_x driver_y
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance > $leaf_reach} {
+    dict lappend far_flops $leaf $pin
+    utl::info FLW 157 "[$inst getName] lies [format %.1f [expr {$distance / 1000.0}]] um from the driver of [$leaf getName]."
+  }
 }
 
 # The start's chains: each clk flop of a joined chain, and each flop of the hclk chain, with its
@@ -266,11 +288,40 @@ dict for {chain members} $chain_runs {
   utl::info FLW 146 "Chain $chain: [llength $members] new flops behind $anchor, ahead of [$next getName]."
 }
 
+# The new flops beyond a leaf's reach hang, for each leaf, on one buffer of the local trees' kind
+# at their middle, fed by the leaf, so that the long wire lies ahead of the buffer and not at the
+# flops' clock pins. They clock later by the buffer's delay, which repair takes up.
+set clock_cells {}
+dict for {leaf pins} $far_flops {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name "[$leaf getName].eco_buffer"
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_CLOCK_BUFFER)] $name]
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "[$leaf getName].eco"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  lappend added $buffer
+  lappend clock_cells $buffer
+  utl::info FLW 156 "[llength $pins] new flops beyond the reach of [$leaf getName] on $name."
+}
+
 # A gate's flops are cut into groups of eight along x, and each group gets a buffer of the local
 # trees' kind, so that their clock slew stays within the limit with no tree builder.
 set clock_buffer [$db findMaster $::env(ECO_CLOCK_BUFFER)]
 set group_size 8
-set clock_cells $gates
+lappend clock_cells {*}$gates
 foreach gate $gates {
   set output [$gate findITerm GCLK]
   set gated_net [$output getNet]
