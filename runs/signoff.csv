@@ -39,7 +39,7 @@ mme_top_eco,cell_area_um2,5092.11
 mme_top_eco,cluster_time,896
 mme_top_eco,core_area_um2,62204.6
 mme_top_eco,die_area_um2,336096
-mme_top_eco,excepted_endpoints,16348
+mme_top_eco,excepted_endpoints,16350
 mme_top_eco,exceptions,15
 mme_top_eco,hold_slack_ns,0.009063
 mme_top_eco,max_delays_ns,10.943
