@@ -79,4 +79,9 @@ release_eco_1          0990763   mme_top   release     +20.6   0      +9.1    --
 make_signoff_4 (flat)  0990763   both      timing      +3.7    0      +9.1    --        --   --       --
 eco_2_1                5848e78   mme_top   ECO         +21.8   0      +9.1    --        --   --       --
 eco_2_2                7ce2356   mme_top   ECO         +22.2   0      +9.1    --        --   --       --
+eco_2_3                53cbaf7   mme_top   ECO         +21.8   0      +9.1    --        --   --       --
+release_partition_5    53cbaf7   mme_part  release     +14.4   0      +9.3    --        0    12,400   56.1%
+release_eco_2          53cbaf7   mme_top   release     +21.8   0      +9.1    --        0    5,099    --
+release_eco_3          b44a7d2   mme_top   release     +21.8   0      +9.1    --        0    5,099    --
+make_signoff_5 (flat)  b44a7d2   both      timing      +3.7    0      +9.1    --        --   --       --
 =====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
