@@ -52,7 +52,7 @@ Scan chain 8q + k (q from 0 to 3, k from 0 to 7) passes chain k of
 ``u_part``\ q, then chain k of ``u_part``\ q+4 across the spine, then about 160
 of the top's ``clk`` registers, for at most 4,927 flops (chain 26, which
 also holds the 34 counter and pulse flops of ``COUNT``). Chain 32 holds the
-other 2,500 ``clk`` registers of the top and chain 33 its 52 ``hclk``
+other 2,500 ``clk`` registers of the top and chain 33 its 53 ``hclk``
 registers. The partition chains are 2,360 to 2,365 flops long. Chains that
 pass an odd number of inverting scan flops leave inverted. In the RTL
 ``scan_out`` is driven low, and the chains are stitched after synthesis.

@@ -436,7 +436,7 @@ registers in its 200-um stretch. A local tree is built of the partition's
 tree cells (LVT BUFx12f, BUFx16f and BUFx24), and a chain of LVT buffers in
 front of its root, or a feed from one stage further up the tap's path,
 matches its registers to the partitions' mean arrival at the slow and the
-fast corner together. ``hclk`` (52 registers) keeps a local tree. Shift
+fast corner together. ``hclk`` (53 registers) keeps a local tree. Shift
 mode uses the same distribution.
 
 The derivation, with the figures measured on the layouts of commit 5c1cf64
@@ -526,6 +526,36 @@ The ECO's configuration, ``signoff/mme_top_eco.toml``, includes the top's
 locked limits unchanged, holds the ``[frozen]`` table and has the ECO's own
 targets as goals.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 mends the register control in the same RTL patch: ``CTRL.halt``
+closes the job port ahead of a packet's first beat and lets the packets
+already taken drain, and the AHB slave abandons a raised request only on a
+view of the core reset taken after the request rose (*Chumphon-MME
+interface*, *Registers*). The ECO stage runs again on release 1.2's routed
+top with the whole patch, ``COUNT`` included, and adds one ``hclk`` flop to
+the ``hclk`` chain. A new flop farther from its leaf's driver than the
+median span of the start's flop leaves hangs on a buffer fed by that leaf.
+
+=============================================  ==============  ======================
+figure                                         release 1.3     target of 1.4
+=============================================  ==============  ======================
+``CTRL.halt`` and a write answered ERROR       as found        as the interface
+across a core reset                                            states, tested from the
+                                                               ports on the patched
+                                                               RTL and the ECO's final
+                                                               netlist
+top ports, pins, pin order, outline            unchanged       unchanged (``[frozen]``)
+start cells moved                              none            none, every exception
+                                                               named
+partition database                             release 1.2     unchanged, SIGNOFF PASS
+top setup at SS, hold at FF (sign-off)         +20.6, +9.1 ps  at least +5, +3 ps
+flat timing, both modes                        +3.7, +9.1 ps   at least 0
+clock balance at SS, TT and FF                 17.4 ps         at most 18.9 ps
+every other target of the specification        met             still met
+=============================================  ==============  ======================
+
 ``rst_n`` enters ``clk`` through a reset synchronizer and is registered again
 at each partition's pin, where it is a synchronous reset. ``hresetn`` is
 released on ``hclk`` by AHB-Lite and is used directly as a synchronous reset.
@@ -540,8 +570,9 @@ has 8 chains of at most 2,365 flops, each on ``clk``. The top joins a chain of
 a north partition with the same chain of the partition facing it across the
 spine and about 160 of its own ``clk`` registers, which gives 32 chains of at
 most 4,893 flops, and adds one chain for the rest of its ``clk`` registers
-(2,500) and one for its ``hclk`` registers. Release 1.3's ECO puts its 35
-new flops on joined chains, which keeps every chain under 5,000 flops. Clock gates are ICG
+(2,500) and one for its ``hclk`` registers. The ECO puts its 35 new ``clk``
+flops on joined chains, which keeps every chain under 5,000 flops, and its
+one new ``hclk`` flop on the ``hclk`` chain. Clock gates are ICG
 cells behind a wrapper module with their test enable on ``scan_en``.
 
 No top input reaches a clock gate's enable through logic alone, because a
