@@ -425,9 +425,12 @@ result of a later job ready first       waits in its partition until earlier
 memory test start with work in flight   refused, ERROR response
 job or fill beat during the memory      not accepted
 test
-register access to the core in reset    ERROR response, no effect
+register access to the core in reset    ERROR response, no effect, or done and
+                                        OKAY when the reset ends before the
+                                        request rises
 AHB access during ``hresetn``           none is taken
-core reset during a register access     ERROR response
+core reset during a register access     ERROR response and no effect, or done
+                                        and OKAY
 fabric reset during a register access   command done at most once
 ``COUNT`` read and a counted beat       free; the read counts every beat
 near it                                 taken before the address phase and
