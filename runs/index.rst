@@ -84,4 +84,7 @@ release_partition_5    53cbaf7   mme_part  release     +14.4   0      +9.3    --
 release_eco_2          53cbaf7   mme_top   release     +21.8   0      +9.1    --        0    5,099    --
 release_eco_3          b44a7d2   mme_top   release     +21.8   0      +9.1    --        0    5,099    --
 make_signoff_5 (flat)  b44a7d2   both      timing      +3.7    0      +9.1    --        --   --       --
+release_partition_6    1fe32af   mme_part  release     +14.4   0      +9.3    --        0    12,400   56.1%
+release_eco_4          1fe32af   mme_top   release     +21.8   0      +9.1    --        0    5,099    --
+make_signoff_6 (flat)  1fe32af   both      timing      +3.7    0      +9.1    --        --   --       --
 =====================  ========  ========  ==========  ======  =====  ======  ========  ===  =======  ===========
