@@ -11,16 +11,16 @@ Every figure names the run that gave it. The runs are these:
 =====================  ===========  ================================================
 run                    level        kind
 =====================  ===========  ================================================
-release_partition_5    mme_part     whole sign-off run with the release bars,
+release_partition_6    mme_part     whole sign-off run with the release bars,
                                     SIGNOFF PASS
-release_eco_3          mme_top_eco  whole sign-off run of the ECO'd top with the
+release_eco_4          mme_top_eco  whole sign-off run of the ECO'd top with the
                                     release bars, SIGNOFF PASS
-make_signoff_5         both         the project's own checks and the hand-off views
+make_signoff_6         both         the project's own checks and the hand-off views
 =====================  ===========  ================================================
 
-All of them ran on the layouts of release 1.4, built into an empty build
-folder by the steps of ``make signoff``, with the ECO stage of commit
-53cbaf7 (``runs/make_signoff_5.rst``). The partition's layout is built as
+All of them ran in one ``make signoff`` of release 1.4, from a clean
+checkout of commit 1fe32af into an empty build folder
+(``runs/make_signoff_6.rst``). The partition's layout is built as
 in release 1.2, and the top is release 1.2's routed top with the ``COUNT``
 register and the register-control repair added by an ECO (*Chumphon-MME
 specification*, *Release 1.3* and *Release 1.4*).
@@ -31,10 +31,10 @@ Clocks
 =====  ========  ====================  ========  ========  ========  ========  ==================
 clock  period    sinks                 mean, SS  mean, TT  mean, FF  skew, SS  run
 =====  ========  ====================  ========  ========  ========  ========  ==================
-clk    943 ps    top, 7,749 registers  590.4 ps  461.9 ps  389.1 ps  82.8 ps   make_signoff_5
-clk    943 ps    partitions, 8 x       577.8 to  455.6 to  386.0 to  84.5 ps   make_signoff_5
+clk    943 ps    top, 7,749 registers  590.4 ps  461.9 ps  389.1 ps  82.8 ps   make_signoff_6
+clk    943 ps    partitions, 8 x       577.8 to  455.6 to  386.0 to  84.5 ps   make_signoff_6
                  18,923 clock pins     602.4 ps  477.4 ps  406.0 ps
-hclk   2,500 ps  top, 53 registers     96.7 ps   73.7 ps   60.8 ps   9.2 ps    make_signoff_5
+hclk   2,500 ps  top, 53 registers     96.7 ps   73.7 ps   60.8 ps   9.2 ps    make_signoff_6
 =====  ========  ====================  ========  ========  ========  ========  ==================
 
 The means are insertion delays from the cluster's ``clk`` and ``hclk`` ports to the registers'
@@ -42,7 +42,7 @@ clock pins, midway between early and late arrival, from ``make check-clock-tree`
 whole cluster flat at SS, TT and FF on the sign-off runs' parasitics. The partitions' skew is that
 of all their registers from the ``clk`` port. A partition alone, from its ``clk`` port driven by
 the assumed BUFx4, has a mean of 246.9 ps at SS, 182.4 ps at TT and 147.1 ps at FF, with 25.4 ps
-of skew (release_partition_5); driven by a tap of the top it comes some 18 ps
+of skew (release_partition_6); driven by a tap of the top it comes some 18 ps
 earlier at SS.
 
 The ``clk`` pin stays at the east end of the spine. From it a binary tree is folded along the
@@ -65,7 +65,7 @@ mean, 590.4 ps after the edge at the ``clk`` port at SS (461.9 ps at TT, 389.1 p
 AHB master's registers to 96.7 ps after the ``hclk`` port at SS (73.7 ps at TT, 60.8 ps at FF).
 The registers next to the ports lie within 38.1 ps of the ``clk`` mean at SS, 30.0 ps at TT and
 25.3 ps at FF (745 registers, limit 47.15 ps), and within 7.6 ps of the ``hclk`` mean (41
-registers) (make_signoff_5).
+registers) (make_signoff_6).
 
 ``clk`` and ``hclk`` are asynchronous and need no phase relation. In functional operation
 ``hclk``'s period must be at least twice ``clk``'s. Values cross between them through four-phase
@@ -83,7 +83,7 @@ table gives the cluster's mean over all 159,133 ``clk`` registers and the top's 
 and for edges of 10 and 70 ps at the pin. 10 ps stands for a strong clock buffer close to the pin,
 and 70 ps for a weak driver or a long wire on the encoder's side, beyond the 55-ps slew to which
 the cluster's own trees are built. ``make clock-insertion-table`` measured them on the release 1.4
-layouts of make_signoff_5, after that build's own checks. It times the cluster flat as ``make
+layouts of make_signoff_6, after that build's own checks. It times the cluster flat as ``make
 check-clock-tree`` does and assigns each edge at the pin in place of the driving cell.
 
 ======  ===================  ============  ==========  ==============
@@ -105,7 +105,7 @@ leaves the balance between the levels as it is. Integration should balance the e
 registers to the top's mean for the edge that its own driver gives at the ``clk`` pin, read from
 this table. Balanced to the BUFx4 figures instead, a 70-ps edge takes about 5.6 ps from the fill
 inputs' hold margin at FF and a 10-ps edge about 2.8 ps from their setup margin at SS, which are
-+20.7 and +21.8 ps (release_eco_3). The changes are those measured on release 1.2's layouts. ``make clock-insertion-table`` repeats the measurement on a
++20.7 and +21.8 ps (release_eco_4). The changes are those measured on release 1.2's layouts. ``make clock-insertion-table`` repeats the measurement on a
 new layout, with the edges in ``CLOCK_TABLE_TRANSITIONS`` (ps, and ``default`` for the driving
 cell).
 
@@ -144,7 +144,7 @@ remove.
 The budgets count from the clock pin of one register, the top's register whose clock arrival lies
 nearest the mean. The hand-off SDC names it with ``-reference_pin``, one SDC a corner, since the
 register differs from corner to corner. On the release layout the sign-off run chose these
-(release_eco_3):
+(release_eco_4):
 
 =====  ======  ==========================================================
 clock  corner  reference pin
@@ -169,7 +169,7 @@ no earlier than that edge. On the release layout the fill inputs' worst setup is
 (``fill_data[195]`` into ``u_fill.head``) and their worst hold +20.7 ps at FF (``fill_data[191]``
 into ``u_fill.skid``); the job inputs keep +38.4 ps (``job_valid`` into the port's registered
 ready) and +29.0 ps, ``res_ready`` +38.8 ps and +37.4 ps, and the outputs at least +133.8 ps of
-setup (``job_ready``) and +70.0 ps of hold (``res_data[47]``) (release_eco_3, from its timing
+setup (``job_ready``) and +70.0 ps of hold (``res_data[47]``) (release_eco_4, from its timing
 tables of all endpoints). Release 1.3 left the fill inputs +20.6 and +20.7 ps and the job inputs
 +52.7 and +25.4 ps; release 1.2 left the fill inputs +21.5 and +20.2 ps. Release 1.1 left the fill inputs
 +2.9 and +0.5 ps, with 719.4 ps of insertion at SS under 5% OCV and no reconvergence credit
@@ -204,7 +204,7 @@ A core reset short enough to end before the ``hclk`` side sees it can leave a re
 done and answered OKAY, as *Registers* of the interface states.
 After a core reset the next update of each partition must be a whole window. The four-state check
 (``make check-reset-x``) sees no control output unknown once both resets have acted, on the patched
-RTL and on the release netlists (make_signoff_5). Note that ``test_mode`` bypasses the reset
+RTL and on the release netlists (make_signoff_6). Note that ``test_mode`` bypasses the reset
 synchronizers and must be held low in functional operation.
 
 Scan and test
@@ -213,7 +213,7 @@ Scan and test
 The test ports are ``scan_en``, ``test_mode``, ``scan_in[33:0]`` and ``scan_out[33:0]``. All flops
 are scan flops without asynchronous reset, and clock gates take ``scan_en`` as their test enable.
 There are 34 chains, as ``make check-scan-shift`` traced and shifted them on the netlists of the
-release layouts (make_signoff_5):
+release layouts (make_signoff_6):
 
 ==========  ====================================================  ========  =====  =====
 chains      content                                               flops     clock  pins
@@ -241,8 +241,8 @@ low, through the clock gates' test enables and the reset synchronizers' bypass) 
 ``scan_en`` into every scan enable and clock gate, with setup at SS and hold at FF. In test mode
 ``rst_n`` reaches the registers through the synchronizers' bypass and is timed against the mean
 arrival like any port. The release layouts pass the shift mode at both levels, with setup
-+3,705.6 ps (SS) and hold +9.3 ps (FF) in the partition (release_partition_5) and +3,340.7 ps
-and +9.1 ps at the top (release_eco_3), and flat (+3,360.4 ps and +9.1 ps, make_signoff_5). The layouts of release 1.0, timed
++3,705.6 ps (SS) and hold +9.3 ps (FF) in the partition (release_partition_6) and +3,340.7 ps
+and +9.1 ps at the top (release_eco_4), and flat (+3,360.4 ps and +9.1 ps, make_signoff_6). The layouts of release 1.0, timed
 so, missed hold by 15.5 ps at five scan enables of the partition (``runs/capture_timing.rst``).
 
 ``scan_en`` must change only while the clocks run at the shift period, where it has the shift
@@ -253,7 +253,7 @@ that layout repairs its hold (against both clocks at the top). Sign-off times th
 
 Each capture cycle must pulse exactly one of ``clk`` and ``hclk``, and patterns must follow this
 protocol. The clocks stay asynchronous in test, and their mean insertions differ by 494 ps at SS
-(590.4 and 96.7 ps, make_signoff_5), so a cycle that pulsed both could take a value launched on
+(590.4 and 96.7 ps, make_signoff_6), so a cycle that pulsed both could take a value launched on
 ``hclk`` into ``clk`` registers in the same cycle. The constraints bound the crossings in shift
 mode as in functional operation, with no hold check, which holds only under this protocol.
 
@@ -279,7 +279,7 @@ leaves the done and fail bits unchanged. Because the test overwrites the caches,
 each partition must be a whole window.
 
 ``make check-bist-gates`` runs this sequence in the simulator on the final netlists of both levels
-and passes when all 64 banks pass. On the release netlists (make_signoff_5) the
+and passes when all 64 banks pass. On the release netlists (make_signoff_6) the
 test took 2,609 ``clk`` cycles (2.46 us at 943 ps) from the start to ``bist_done``, with 40 reads of
 ``STATUS``. ``make check-bist-gates-faults`` gives one bank after another a stuck bit, and on the
 same netlists it named each of the 64 faults at its own bank.
@@ -336,13 +336,13 @@ north row    18.944    268.86 to 287.81, 325.53 to 344.47, 382.19 to 401.14
 
 The widths are a ninth of the row height rounded up to whole M6 tracks (0.064 um). On the release
 layout the floorplan check found 33.6% of the M6 tracks free in each partition row and 34.0% in
-the spine (``make check-floorplan-top``, make_signoff_5).
+the spine (``make check-floorplan-top``, make_signoff_6).
 
 The supply enters from a bump array over the whole die, with 16-um pads on a 50-um pitch, columns
 at x = 25 to 775 um and VDD and VSS on alternate rows. A VDD row runs along the middle of the
 spine, and each partition, mirrored or not, sees the same 16 bumps (8 of each net). Each pad
 covers two or three M9 straps of its net. ``make bumps LEVEL=mme_top`` writes the full table
-(make_signoff_5):
+(make_signoff_6):
 
 =====  ============================  =============  =====
 net    rows (y, um)                  bumps per row  bumps
@@ -356,9 +356,9 @@ The supply is 0.7 V. Power is that of the peak workload at TT in the functional 
 =====================  ========  ========  =================================
 level                  power     current   run
 =====================  ========  ========  =================================
-``mme_part``, each     39.95 mW  57.1 mA   release_partition_5
-cluster                328.6 mW  469 mA    release_eco_3
-top cells alone        9.02 mW   13 mA     release_eco_3
+``mme_part``, each     39.95 mW  57.1 mA   release_partition_6
+cluster                328.6 mW  469 mA    release_eco_4
+top cells alone        9.02 mW   13 mA     release_eco_4
 =====================  ========  ========  =================================
 
 The grid is sized for a static drop of 3% of VDD at 1.25 times the peak,
@@ -369,10 +369,10 @@ current there. They hold only while the M7 pitch and offset, the column
 pitch and the mirroring of the south row stay as they are
 (*Chumphon-MME power grid and bumps*, *Supply pins at the landings*). The
 partition's drop is 0.90% on VDD and 0.83% on VSS (6.28 and 5.83 mV,
-release_partition_5), and the top's reads 0.52% on VDD and 0.57% on VSS in
-the sign-off analysis (release_eco_3). Every partition instance in its top
+release_partition_6), and the top's reads 0.52% on VDD and 0.57% on VSS in
+the sign-off analysis (release_eco_4). Every partition instance in its top
 context stays at or under 1.52% on VDD and 1.50% on VSS at 1.25 times the peak
-(``make check-ir``, make_signoff_5).
+(``make check-ir``, make_signoff_6).
 
 Estimates
 ---------
@@ -385,9 +385,9 @@ since the kit has no layout for it.
 
 The top's sign-off times each partition by its abstract and timing models. Its slack, its port
 budgets and reference registers, the arrival at the partitions' clock pins, its power (each
-partition counted at the 39.95 mW of release_partition_5) and its drop rest on those models. The
+partition counted at the 39.95 mW of release_partition_6) and its drop rest on those models. The
 flat checks of the release layouts time the full netlists and parasitics of both levels instead
-(setup +3.7 ps at SS, inside ``u_part2``, and hold +9.1 ps at FF, make_signoff_5). Activity for
+(setup +3.7 ps at SS, inside ``u_part2``, and hold +9.1 ps at FF, make_signoff_6). Activity for
 power comes from a simulation without cell delays and leaves glitch power out.
 
 The flat checks time the cluster in the router's timer, which adds a delay at a gate whose inputs

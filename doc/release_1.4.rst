@@ -2,16 +2,13 @@ Release 1.4
 ===========
 
 Release 1.4 of Chumphon-MME mends the top's register control. Its layouts
-are those built in one empty build folder by the steps of ``make signoff``,
-the ECO stage by commit 53cbaf7 and the top's release run on commit b44a7d2
-(``runs/make_signoff_5.rst``). The partition's release run shared the
-machine with the ECO stage and its trial checks; the top's release runs and
-the own checks ran alone. The RTL is
-that of commit b649d9c with ``eco/rtl.patch`` applied, and the bench that
-of release 1.2 with ``eco/tb.patch`` applied; ``make`` applies both to a
-copy, and ``rtl/`` and ``tb/`` are as released. Later commits up to the
-release's documents change records and documents only, nothing that a
-layout reads.
+and sign-off come from one ``make signoff SIGNOFF_FLAGS=--release`` of
+commit 1fe32af, run from a clean checkout into an empty build folder with
+nothing else of the project on the machine (``runs/make_signoff_6.rst``).
+The RTL is that of commit b649d9c with ``eco/rtl.patch`` applied, and the
+bench that of release 1.2 with ``eco/tb.patch`` applied; ``make`` applies
+both to a copy, and ``rtl/`` and ``tb/`` are as released. Later commits
+change records and documents only, nothing that a layout reads.
 
 Changes from release 1.3
 ------------------------
@@ -58,28 +55,28 @@ across a core reset                                            interface       p
                                                                                and final netlists, with
                                                                                the ``halt`` and
                                                                                ``reset_write`` tests
-                                                                               (release_eco_3)
+                                                                               (release_eco_4)
 top ports, pins, pin order, outline            unchanged       unchanged       frozen 7 of 7
-                                                                               (release_eco_3)
+                                                                               (release_eco_4)
 start cells moved                              none            none, each      0 moved; 28 removed and
                                                                exception       44 clock-tree changes,
                                                                named           every one named
 partition database                             release 1.2     unchanged,      recorded figures equal;
                                                                SIGNOFF PASS    SIGNOFF PASS
-                                                                               (release_partition_5)
+                                                                               (release_partition_6)
 top setup at SS, hold at FF (sign-off)         +20.6, +9.1 ps  >= +5, +3 ps    +21.8, +9.1 ps
-                                                                               (release_eco_3)
+                                                                               (release_eco_4)
 flat timing, both modes                        +3.7, +9.1 ps   >= 0            +3.7, +9.1 ps
-                                                                               (make_signoff_5)
+                                                                               (make_signoff_6)
 clock balance at SS, TT and FF                 17.4 ps         <= 18.9 ps      16.9 ps at FF
-                                                                               (make_signoff_5)
+                                                                               (make_signoff_6)
 every other target of the specification        met             still met       met, SIGNOFF PASS at
                                                                                both levels
 =============================================  ==============  ==============  ==========================
 
 The ECO's size: 593 cells added, 28 removed, none resized or moved, 1,223
 nets rerouted, and the top's cell area from 5,092.1 to 5,098.7 um2
-(release_eco_3). Cluster power stays at 328.62 mW.
+(release_eco_4). Cluster power stays at 328.62 mW.
 
 .. image:: images/mme_top_eco.png
    :width: 900
@@ -87,22 +84,20 @@ nets rerouted, and the top's cell area from 5,092.1 to 5,098.7 um2
 
 The spine of the ECO'd top between the partition rows, with the ECO's new
 cells other than fill and decap highlighted (``make eco-picture``, on the
-release layout of make_signoff_5).
+release layout of make_signoff_6).
 
 What was run
 ------------
 
-On the release layouts (``runs/make_signoff_5.rst``):
+On the release layouts (``runs/make_signoff_6.rst``):
 
 ============================  ===============================================
 run                           result
 ============================  ===============================================
 partition, whole sign-off     SIGNOFF PASS with the release bars
-                              (release_partition_5)
+                              (release_partition_6)
 ECO'd top, whole sign-off     SIGNOFF PASS with the release bars
-                              (release_eco_3); release_eco_2 before it failed
-                              only its record item, on the excepted endpoints
-                              that the new flop added
+                              (release_eco_4)
 ECO equivalence               the ECO's final netlist equal to the patched
                               RTL (``make eco-equivalence``)
 flat timing, both modes       setup +3.7 ps (SS), hold +9.1 ps (FF)
@@ -117,10 +112,10 @@ hand-off views                every slack figure timed equal to sign-off
                               within 0.1 ps, 48 of 48 items
 ============================  ===============================================
 
-The steps of ``make signoff`` were started one at a time in one build
-folder rather than by one ``make signoff``; the record gives each step, its
-time and its commit. The sign-off of release 1.2's top, the ECO's start, is
-not run; its release run is top_signoff_9.
+All of these ran in that one ``make signoff``, which ended with exit
+status 0. Its final DEF files of both levels are identical to those of the
+earlier build in ``runs/make_signoff_5.rst``. The sign-off of release 1.2's
+top, the ECO's start, is not run; its release run is top_signoff_9.
 
 Open
 ----
@@ -136,7 +131,7 @@ Open
 - The mutant that holds ``job_count[10]`` at 0 survives the bench, and two
   terms of the ``COUNT`` clear's condition cannot be seen from the ports.
 - The partition's mutant that inverts bit 6 of the memory test's address
-  into bank 7 survives the bench (release_partition_5, as before); no test
+  into bank 7 survives the bench (release_partition_6, as before); no test
   was added.
 - A core reset short enough to end before the request rises, unseen on the
   ``hclk`` side, leaves the command done and answered OKAY (*Chumphon-MME
